@@ -197,13 +197,16 @@ Reset
 two-flop synchronizers. ``rst_n`` must be asserted together with the reset
 of the texture unit's and the register file's sides of their interfaces.
 
-While the core domain is in reset, ``issue_ready``, ``tex_req_valid``,
+The logic behind the synchronizers resets synchronously, so outputs follow
+a reset at the first rising edge of their clock after it is asserted. From
+that edge until the reset ends, ``issue_ready``, ``tex_req_valid``,
 ``tex_ret_credit`` and every ``rf_wr_valid`` bit are low, and
 ``tex_ret_valid`` and ``rf_grant_bank`` are ignored. A core reset empties
 every queue, context and slot, clears the live tags and the performance
 counters, and leaves the APB registers as they are.
 
-While the APB domain is in reset, ``apb_pready`` and ``apb_pslverr`` are low.
+While the APB domain is in reset (from the first rising edge of ``pclk``
+after ``presetn`` is asserted), ``apb_pready`` and ``apb_pslverr`` are low.
 An APB reset returns the APB registers to their reset values and leaves
 traffic running. CONTROL then reads its reset value, so both enables become
 1 in the core domain a few cycles later.
@@ -222,7 +225,7 @@ Offset Name           Access Reset    Fields
 ====== ============== ====== ======== ======================================================
 0x000  ID             RO     0x54520001 block identity and revision
 0x004  CONTROL        RW     0x3      bit 0 ISSUE_ENABLE: 0 holds ``issue_ready`` low; bit 1 COUNT_ENABLE: 0 stops the performance counters
-0x008  STATUS         RO     0x1      bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no live tag, no busy slot and no beat in flight
+0x008  STATUS         RO     0x1      bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no instruction waiting, no live tag and no busy slot
 0x00C  ERROR          W1C    0x0      bit 0 DEAD_TAG: a return beat for a tag that was not live was dropped
 0x010  ERROR_TAG      RO     0x0      bits 5:0: the tag of a dropped beat, taken when DEAD_TAG was set from 0
 0x020  BEAT_COUNT     RO*    0x0      return beats accepted, wrapping
@@ -239,7 +242,9 @@ for a handshake with the core domain (``apb_pready`` low for a few
 ``pclk`` cycles) and returns a value sampled during the access. While the
 core domain is in reset, or if it enters reset during the access, the read
 ends with ``apb_pslverr`` high and ``apb_prdata`` zero, and the core domain
-is not touched. Every other access ends in its first access-phase cycle
+is not touched. The APB side learns of a core reset through a synchronizer
+(STATUS.CORE_RESET), so a read in the first four ``pclk`` cycles after a
+core reset ends can still end with ``apb_pslverr``. Every other access ends in its first access-phase cycle
 with ``apb_pslverr`` low. An access to an offset not listed ends with
 ``apb_pslverr`` high. INSPECT_LO reads the payload of the tag's most recent
 allocation, and is undefined for a tag that was never allocated since

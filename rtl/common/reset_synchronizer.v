@@ -1,0 +1,25 @@
+module reset_synchronizer (
+  input  wire clk,
+  input  wire reset_in_n,
+  input  wire scan_mode,
+  output wire reset_out_n
+);
+
+  reg first_stage;
+  reg second_stage;
+
+  // these two flops are the only ones in the design with an asynchronous clear
+  always @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // scan shift and capture see the reset pin directly
+  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+
+endmodule
