@@ -194,7 +194,8 @@ Reset
 -----
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
-two-flop synchronizers. ``rst_n`` must be asserted together with the reset
+two-flop synchronizers. Each must be held for at least two cycles of its
+clock with the clock running, so that every register sees it. ``rst_n`` must be asserted together with the reset
 of the texture unit's and the register file's sides of their interfaces.
 
 The logic behind the synchronizers resets synchronously, so outputs follow
@@ -294,7 +295,7 @@ Port                Dir    Width  Description
 ``rf_wr_reg``       out    4 x 8  destination register
 ``rf_wr_row``       out    4 x 2  lane group
 ``rf_wr_mask``      out    4 x 8  lane write mask
-``rf_wr_data``      out    4 x 256 eight 32-bit lanes
+``rf_wr_data``      out    4x256  eight 32-bit lanes
 ``rf_grant_bank``   in     4      register file grant
 =================== ====== ====== =====================================================
 
