@@ -221,22 +221,22 @@ APB registers
 All registers are 32 bits wide at word addresses. Bits not listed read 0
 and ignore writes.
 
-====== ============== ====== ======== ======================================================
-Offset Name           Access Reset    Fields
-====== ============== ====== ======== ======================================================
+====== ============== ====== ========== ======================================================
+Offset Name           Access Reset      Fields
+====== ============== ====== ========== ======================================================
 0x000  ID             RO     0x54520001 block identity and revision
-0x004  CONTROL        RW     0x3      bit 0 ISSUE_ENABLE: 0 holds ``issue_ready`` low; bit 1 COUNT_ENABLE: 0 stops the performance counters
-0x008  STATUS         RO     0x1      bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no instruction waiting, no live tag and no busy slot
-0x00C  ERROR          W1C    0x0      bit 0 DEAD_TAG: a return beat for a tag that was not live was dropped
-0x010  ERROR_TAG      RO     0x0      bits 5:0: the tag of a dropped beat, taken when DEAD_TAG was set from 0
-0x020  BEAT_COUNT     RO*    0x0      return beats accepted, wrapping
-0x024  GATHER_COUNT   RO*    0x0      instructions accepted, wrapping
-0x028  LIVE_TAGS_LO   RO*    0x0      live bits of tags 31 to 0
-0x02C  LIVE_TAGS_HI   RO*    0x0      live bits of tags 63 to 32
-0x030  INSPECT_TAG    RW     0x0      bits 5:0: the tag that INSPECT_LO and INSPECT_HI read
-0x034  INSPECT_LO     RO*    --       payload bits 31:0 of the selected tag's sub-request
-0x038  INSPECT_HI     RO*    --       bits 22:0: payload bits 54:32; bit 31: the tag is live
-====== ============== ====== ======== ======================================================
+0x004  CONTROL        RW     0x3        bit 0 ISSUE_ENABLE: 0 holds ``issue_ready`` low; bit 1 COUNT_ENABLE: 0 stops the performance counters
+0x008  STATUS         RO     0x1        bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no instruction waiting, no live tag and no busy slot
+0x00C  ERROR          W1C    0x0        bit 0 DEAD_TAG: a return beat for a tag that was not live was dropped
+0x010  ERROR_TAG      RO     0x0        bits 5:0: the tag of a dropped beat, taken when DEAD_TAG was set from 0
+0x020  BEAT_COUNT     RO*    0x0        return beats accepted, wrapping
+0x024  GATHER_COUNT   RO*    0x0        instructions accepted, wrapping
+0x028  LIVE_TAGS_LO   RO*    0x0        live bits of tags 31 to 0
+0x02C  LIVE_TAGS_HI   RO*    0x0        live bits of tags 63 to 32
+0x030  INSPECT_TAG    RW     0x0        bits 5:0: the tag that INSPECT_LO and INSPECT_HI read
+0x034  INSPECT_LO     RO*    --         payload bits 31:0 of the selected tag's sub-request
+0x038  INSPECT_HI     RO*    --         bits 22:0: payload bits 54:32; bit 31: the tag is live
+====== ============== ====== ========== ======================================================
 
 Registers marked RO* live in the core domain. A read of one of them waits
 for a handshake with the core domain (``apb_pready`` low for a few
@@ -319,6 +319,10 @@ two beats for one lane of one row                the later beat's value is writt
 a beat for a row while a drain owns the macros   the beat waits in the partition queue; it is neither lost nor reordered
 a partial beat read in the cycle a drain is      the beat's write completes first; the drain's first read waits for it
 selected
+a full or partial beat at the queue head from    it waits until the drain has taken its last row; no beat leaves the
+the cycle a drain is selected                    queue head while a drain is selected or owns the macros
+a drained slot and a new completion              the slot's completion state is cleared when its drain is selected, so a
+                                                 slot is drained once for each gather
 drains of two complete slots                     one after the other; the order between them is free
 grants that differ between ports                 each port advances on its own grant; the macros read the next row only when every port has taken the current one
 a return for a tag after its last beat           dropped, credit returned, DEAD_TAG set
