@@ -30,7 +30,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swizzler_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "swizzler_partition"],
   "platform": "asap7",
   "flow": {"config": "flow/swizzler/config.mk", "sdc": ["constraints/swizzler_func.sdc"]},
   "goal": {"figure": "bench_beats_per_cycle", "claimed": null},

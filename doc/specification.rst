@@ -124,9 +124,13 @@ Partition units
      - Component swizzle (texel 0 to 3, zero or one) and bank rotation
        onto the four 256-bit write ports, with registered outputs.
 
-The number of warp slots is the parameter ``WARP_SLOTS``, 16 by default,
-and any value from 12 to 16 is accepted. It sizes the per-slot state only.
-The slot SRAMs always have 64 rows, which is 16 slots of four lane groups.
+The number of warp slots is the parameter ``WARP_SLOTS``. Any value from 12
+to 16 is accepted, and the design sets 12 in the partition and in the top's
+request splitter. It sizes the per-slot state only. The slot SRAMs always
+have 64 rows, which is 16 slots of four lane groups, so rows 48 to 63 stay
+unused at 12. The value was chosen at the first synthesis, as the one that
+comes nearest the estimate of 26,000 cells per partition (see Size and
+area).
 
 Merge and drain
 ---------------

@@ -1,5 +1,5 @@
 module request_splitter #(
-  parameter WARP_SLOTS = 16
+  parameter WARP_SLOTS = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,

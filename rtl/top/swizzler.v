@@ -48,7 +48,7 @@ module swizzler (
 );
 
   // must equal the partition's own WARP_SLOTS
-  localparam WARP_SLOTS = 16;
+  localparam WARP_SLOTS = 12;
 
   // resets
   wire core_rst_n;
