@@ -1,0 +1,30 @@
+# ORFS runs only synthesis here. The project's own stages take its netlist.
+export PLATFORM = asap7
+export DESIGN_NAME = swizzler
+export DESIGN_NICKNAME = swizzler
+
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO_ROOT)/rtl/common/*.v)) \
+                        $(sort $(wildcard $(REPO_ROOT)/rtl/top/*.v)) \
+                        $(sort $(wildcard $(REPO_ROOT)/rtl/partition/*.v))
+export SDC_FILE = $(REPO_ROOT)/constraints/swizzler_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 893
+
+# the partition is read for its ports only and stays a black box
+export SYNTH_BLACKBOXES = swizzler_partition
+
+# The slot SRAM's Liberty lets yosys check the partition's hierarchy before the box replaces it.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# slow corner
+export CORNER = WC
+
+# LVT first, so flops and clock buffers come out LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock.
+export ADDER_MAP_FILE =
+
+export SYNTH_HIERARCHICAL = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,19 @@
+set here [file dirname [file normalize [info script]]]
+source $here/../common/setup.tcl
+source $here/../common/checks.tcl
+source $here/settings.tcl
+
+open_stage $::env(IN)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -density $place_density -timing_driven -routability_driven
+global_connect
+
+check_unconstrained
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage $::env(OUT)

@@ -1,0 +1,118 @@
+BUILD ?= build
+OPENROAD ?= openroad
+
+TOP_OUT = $(BUILD)/swizzler
+TOP_FLOW = flow/swizzler
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/partition/*.v))
+TOP_SDC = constraints/swizzler_func.sdc
+TOP_THREADS ?= 3
+
+# as for the partition: DFFHQx4 has no scan twin, and SLVT is left to timing repair
+TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(TOP_FLOW)/settings.tcl
+TOP_CONSTRAINTS = $(wildcard constraints/swizzler_*.sdc)
+
+# partition views
+VIEWS_OUT = $(BUILD)/swizzler_partition/views
+VIEWS_SOURCE ?= $(BUILD)/swizzler_partition/layout/detail_place.odb
+VIEWS_SDC = constraints/swizzler_partition_func.sdc
+VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.lib \
+	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib
+
+.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
+	top-early top-force
+
+# A stage runs again when the checksums of its inputs change, not their dates.
+# Each stamp is rewritten only when its content differs.
+define top_stamp
+@mkdir -p $(@D)/logs
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define top_stage
+@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(TOP_THREADS) SDC=$(TOP_SDC) \
+  REPORTS=$(TOP_OUT)/reports IN=$(2) OUT=$(3) NETLIST=$(TOP_OUT)/synth/netlist.v \
+  PARTITION_LEF=$(VIEWS_OUT)/swizzler_partition.lef PARTITION_LIB=$(VIEWS_OUT)/swizzler_partition_ss.lib \
+  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(1).log 2>&1 \
+  || { tail -40 $(TOP_OUT)/logs/$(1).log; exit 1; }; \
+  echo "openroad $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+top-force:
+
+# One corner a session, and the abstract with the slow view.
+$(VIEWS_OUT)/views.sum: $(VIEWS_SOURCE) top-force
+	$(call top_stamp,$(VIEWS_SOURCE) $(TOP_FLOW)/partition_views.tcl flow/common/setup.tcl $(wildcard constraints/swizzler_partition_*.sdc))
+
+$(VIEWS): $(VIEWS_OUT)/views.sum
+	@cd $(CURDIR) && for corner in ss tt ff; do \
+	  NUM_CORES=$(TOP_THREADS) CORNER=$$corner SDC=$(VIEWS_SDC) IN=$(VIEWS_SOURCE) OUT=$(VIEWS_OUT) \
+	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/partition_views.tcl > $(VIEWS_OUT)/logs/views_$$corner.log 2>&1 \
+	  || { tail -40 $(VIEWS_OUT)/logs/views_$$corner.log; exit 1; }; \
+	  echo "openroad partition views: $$corner"; \
+	done
+
+$(TOP_OUT)/synth.sum: $(TOP_RTL) top-force
+	$(call top_stamp,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC),$(TOP_SYNTH_DONT_USE))
+
+$(TOP_OUT)/synth/netlist.v: $(TOP_OUT)/synth.sum
+	@start=$$(date +%s) && $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk REPO_ROOT=$(CURDIR) \
+	  WORK_HOME=$(abspath $(TOP_OUT))/orfs VERILOG_FILES="$(abspath $(TOP_RTL))" \
+	  DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" NUM_CORES=$(TOP_THREADS) \
+	  do-yosys-canonicalize do-yosys > $(TOP_OUT)/logs/synth.log 2>&1 \
+	  || { tail -40 $(TOP_OUT)/logs/synth.log; exit 1; }; \
+	  echo "yosys synthesis: $$(( $$(date +%s) - start )) s"
+	@mkdir -p $(@D)
+	@cp $(TOP_OUT)/orfs/results/asap7/swizzler/base/1_2_yosys.v $@
+
+$(TOP_OUT)/floorplan.sum: $(TOP_OUT)/synth/netlist.v $(VIEWS) top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/floorplan.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/floorplan.odb: $(TOP_OUT)/floorplan.sum
+	$(call top_stage,floorplan,,$@)
+
+$(TOP_OUT)/pdn.sum: $(TOP_OUT)/layout/floorplan.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/pdn.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/pdn.odb: $(TOP_OUT)/pdn.sum
+	$(call top_stage,pdn,$(TOP_OUT)/layout/floorplan.odb,$@)
+
+$(TOP_OUT)/scan.sum: $(TOP_OUT)/layout/pdn.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/scan.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/scan.odb: $(TOP_OUT)/scan.sum
+	$(call top_stage,scan,$(TOP_OUT)/layout/pdn.odb,$@)
+
+$(TOP_OUT)/global_place.sum: $(TOP_OUT)/layout/scan.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/global_place.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/global_place.odb: $(TOP_OUT)/global_place.sum
+	$(call top_stage,global_place,$(TOP_OUT)/layout/scan.odb,$@)
+
+$(TOP_OUT)/detail_place.sum: $(TOP_OUT)/layout/global_place.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/detail_place.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/detail_place.odb: $(TOP_OUT)/detail_place.sum
+	$(call top_stage,detail_place,$(TOP_OUT)/layout/global_place.odb,$@)
+
+$(TOP_OUT)/report.sum: $(TOP_OUT)/layout/detail_place.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/report.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/reports/worst_paths.txt: $(TOP_OUT)/report.sum
+	$(call top_stage,report,$(TOP_OUT)/layout/detail_place.odb,)
+
+partition-views: $(VIEWS)
+top-synth: $(TOP_OUT)/synth/netlist.v
+top-floorplan: $(TOP_OUT)/layout/floorplan.odb
+top-pdn: $(TOP_OUT)/layout/pdn.odb
+top-scan: $(TOP_OUT)/layout/scan.odb
+top-place: $(TOP_OUT)/layout/global_place.odb
+top-detail: $(TOP_OUT)/layout/detail_place.odb
+top-report: $(TOP_OUT)/reports/worst_paths.txt
+
+top-early: $(TOP_OUT)/synth/netlist.v
+	signoff run signoff/swizzler.toml --early $< --out $(BUILD)/signoff/swizzler.early
