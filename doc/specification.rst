@@ -378,6 +378,49 @@ happens when one sub-partition issues Gather4s back to back, and is the
 reason the throughput target is stated for returns spread over the
 partitions.
 
+Size and area
+-------------
+
+The estimates are 26,000 cells for a partition and 12,000 for the top's own
+logic. Synthesis through the flow's settings (slow corner, LVT and RVT
+cells with SLVT left to timing repair, flops without a scan twin barred,
+no adder map) counted the following, before scan, buffering and timing
+repair. The partition's figures are for the ``WARP_SLOTS``
+values that the plan accepts, and the run is recorded as
+``partition_synthesis_slots`` in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Cells
+     - Estimate
+     - Difference
+   * - ``swizzler_partition``, 16 slots
+     - 29,992
+     - 26,000
+     - +15.4%
+   * - ``swizzler_partition``, 14 slots
+     - 29,867
+     - 26,000
+     - +14.9%
+   * - ``swizzler_partition``, 12 slots
+     - 29,568
+     - 26,000
+     - +13.7%
+   * - ``swizzler``, own logic
+     - 12,516
+     - 12,000
+     - +4.3%
+
+The slot count moves the partition by only 424 cells, because the
+per-slot state is 53 bits of context and a completion count. Most of the
+partition is the eight-entry beat queue (about 2,500 flops), the unpack
+pipeline and the crossbar's four 256-bit output registers, which the
+slot count does not size. The partition therefore stays 13.7% over its
+estimate at 12 slots. No function was cut to approach the estimate.
+
 Partition floorplan
 -------------------
 
