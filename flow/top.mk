@@ -6,6 +6,7 @@ TOP_FLOW = flow/swizzler
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/partition/*.v))
 TOP_SDC = constraints/swizzler_func.sdc
 TOP_THREADS ?= 3
+TOP_ROUTE_THREADS ?= 8
 
 # as for the partition: DFFHQx4 has no scan twin, and SLVT is left to timing repair
 TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
@@ -21,7 +22,7 @@ VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.l
 	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib
 
 .PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
-	top-early top-force
+	top-cts top-global-route top-detail-route top-final top-gds top-early top-force
 
 # A stage runs again when the checksums of its inputs change, not their dates.
 # Each stamp is rewritten only when its content differs.
@@ -33,7 +34,7 @@ define top_stamp
 endef
 
 define top_stage
-@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(TOP_THREADS) SDC=$(TOP_SDC) \
+@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(or $(4),$(TOP_THREADS)) SDC=$(TOP_SDC) \
   REPORTS=$(TOP_OUT)/reports IN=$(2) OUT=$(3) NETLIST=$(TOP_OUT)/synth/netlist.v \
   PARTITION_LEF=$(VIEWS_OUT)/swizzler_partition.lef PARTITION_LIB=$(VIEWS_OUT)/swizzler_partition_ss.lib \
   $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(1).log 2>&1 \
@@ -43,10 +44,13 @@ endef
 
 top-force:
 
-# One corner a session, and the abstract with the slow view.
-$(VIEWS_OUT)/views.sum: $(VIEWS_SOURCE) top-force
+# The partition's database is read, never made here: naming it as a prerequisite would let make
+# run the partition's own stages into its folder.
+$(VIEWS_OUT)/views.sum: top-force
+	@test -f $(VIEWS_SOURCE) || { echo "$(VIEWS_SOURCE) is missing: run the partition's flow first"; exit 1; }
 	$(call top_stamp,$(VIEWS_SOURCE) $(TOP_FLOW)/partition_views.tcl flow/common/setup.tcl $(wildcard constraints/swizzler_partition_*.sdc))
 
+# One corner a session, and the abstract with the slow view.
 $(VIEWS): $(VIEWS_OUT)/views.sum
 	@cd $(CURDIR) && for corner in ss tt ff; do \
 	  NUM_CORES=$(TOP_THREADS) CORNER=$$corner SDC=$(VIEWS_SDC) IN=$(VIEWS_SOURCE) OUT=$(VIEWS_OUT) \
@@ -105,6 +109,55 @@ $(TOP_OUT)/report.sum: $(TOP_OUT)/layout/detail_place.odb top-force
 $(TOP_OUT)/reports/worst_paths.txt: $(TOP_OUT)/report.sum
 	$(call top_stage,report,$(TOP_OUT)/layout/detail_place.odb,)
 
+$(TOP_OUT)/cts.sum: $(TOP_OUT)/layout/detail_place.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clocks.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/cts.odb: $(TOP_OUT)/cts.sum
+	$(call top_stage,cts,$(TOP_OUT)/layout/detail_place.odb,$@)
+
+$(TOP_OUT)/global_route.sum: $(TOP_OUT)/layout/cts.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/clocks.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/global_route.odb: $(TOP_OUT)/global_route.sum
+	$(call top_stage,global_route,$(TOP_OUT)/layout/cts.odb,$@)
+
+$(TOP_OUT)/detail_route.sum: $(TOP_OUT)/layout/global_route.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/detail_route.tcl $(TOP_SCRIPTS))
+
+$(TOP_OUT)/layout/detail_route.odb: $(TOP_OUT)/detail_route.sum
+	$(call top_stage,detail_route,$(TOP_OUT)/layout/global_route.odb,$@,$(TOP_ROUTE_THREADS))
+
+$(TOP_OUT)/final.sum: $(TOP_OUT)/layout/detail_route.odb top-force
+	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
+
+$(TOP_OUT)/final/final.odb: $(TOP_OUT)/final.sum
+	$(call top_stage,final,$(TOP_OUT)/layout/detail_route.odb,$@)
+
+# The partition's GDS joins the stream once its flow has written one. Until then the
+# partition stays an empty cell, as the context SRAMs always do.
+PARTITION_GDS = $(BUILD)/swizzler_partition/final/final.gds
+TOP_GDS_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_220121a.gds \
+	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)) $(wildcard $(PARTITION_GDS))
+TOP_GDS_EMPTY = fakeregfile_64x64$(if $(wildcard $(PARTITION_GDS)),,|swizzler_partition)
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(VIEWS_OUT)/swizzler_partition.lef
+
+$(TOP_OUT)/gds.sum: $(TOP_OUT)/final/final.odb top-force
+	$(call top_stamp,$< $(TOP_GDS_CELLS),$(TOP_GDS_EMPTY))
+
+$(TOP_OUT)/final/final.gds: $(TOP_OUT)/gds.sum
+	@cd $(CURDIR) && start=$$(date +%s) && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_OUT)/final/klayout.lyt \
+	    --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_OUT)/final) > $(TOP_OUT)/logs/gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=swizzler \
+	    -rd in_def=$(TOP_OUT)/final/final.def -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(TOP_OUT)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_OUT)/logs/gds.log 2>&1 \
+	  || { tail -40 $(TOP_OUT)/logs/gds.log; exit 1; }; \
+	  echo "klayout gds: $$(( $$(date +%s) - start )) s"
+
 partition-views: $(VIEWS)
 top-synth: $(TOP_OUT)/synth/netlist.v
 top-floorplan: $(TOP_OUT)/layout/floorplan.odb
@@ -113,6 +166,11 @@ top-scan: $(TOP_OUT)/layout/scan.odb
 top-place: $(TOP_OUT)/layout/global_place.odb
 top-detail: $(TOP_OUT)/layout/detail_place.odb
 top-report: $(TOP_OUT)/reports/worst_paths.txt
+top-cts: $(TOP_OUT)/layout/cts.odb
+top-global-route: $(TOP_OUT)/layout/global_route.odb
+top-detail-route: $(TOP_OUT)/layout/detail_route.odb
+top-final: $(TOP_OUT)/final/final.odb
+top-gds: $(TOP_OUT)/final/final.gds
 
 top-early: $(TOP_OUT)/synth/netlist.v
 	signoff run signoff/swizzler.toml --early $< --out $(BUILD)/signoff/swizzler.early

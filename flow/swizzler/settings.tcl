@@ -12,6 +12,36 @@ proc read_partition_timing {} {
   read_liberty $::env(PARTITION_LIB)
 }
 
+# From the clock tree on, setup is repaired at the slow corner and hold at both.
+proc read_corner_libraries {} {
+  global platform_dir vt_tags macro_masters
+  define_corners slow fast
+  source $platform_dir/liberty_suppressions.tcl
+  foreach corner {slow fast} tag {SS FF} view {ss ff} {
+    foreach vt $vt_tags {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*] {
+          if {![string match *_250407.* $file]} { read_liberty -corner $corner $file }
+        }
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+    read_liberty -corner $corner [string map [list _ss.lib _$view.lib] $::env(PARTITION_LIB)]
+  }
+}
+
+proc open_corner_stage {db} {
+  global platform_dir dont_use
+  set_thread_count $::env(NUM_CORES)
+  read_corner_libraries
+  read_db $db
+  read_constraints $::env(SDC)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
 # outline
 # Positions snap to 0.144 um, a common multiple of the M3 and M5 track pitches,
 # so every partition pin lands on a track of the top.
@@ -53,5 +83,21 @@ set scan_chains {
 # placement
 set place_density 0.60
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M4-M5
 set top_routing_layer M7
+
+# clock tree
+# The platform estimates clock wires at 51 ohm/um, while M5 has 19.
+set clock_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set route_layers {M1 M7}
+
+# finishing
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
