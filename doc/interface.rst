@@ -208,6 +208,9 @@ counters, and leaves the APB registers as they are.
 
 While the APB domain is in reset (from the first rising edge of ``pclk``
 after ``presetn`` is asserted), ``apb_pready`` and ``apb_pslverr`` are low.
+A transfer whose setup phase falls while the APB domain is still in reset
+is taken in its first access-phase cycle after the reset ends, and then
+ends as any other transfer.
 An APB reset returns the APB registers to their reset values and leaves
 traffic running. CONTROL then reads its reset value, so both enables become
 1 in the core domain a few cycles later.

@@ -108,8 +108,22 @@ module apb_regs (
     endcase
   end
 
-  wire setup = apb_psel & ~apb_penable;
+  // A transfer is taken once, in its setup phase or, if the setup phase fell
+  // in the reset synchronizer's last cycles, in its access phase.
+  reg taken;
+
+  wire setup = apb_psel & ~taken;
   wire finish = apb_psel & apb_penable & apb_pready;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      taken <= 1'b0;
+    end else if (finish) begin
+      taken <= 1'b0;
+    end else if (setup) begin
+      taken <= 1'b1;
+    end
+  end
   wire core_read = setup & core_register & ~apb_pwrite;
   wire dead_event = dead_request_sync & ~dead_acknowledge;
   wire write = finish & apb_pwrite;
