@@ -3,12 +3,17 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 export BUILD THREADS
 
-.PHONY: all bench early model clean
+.PHONY: all bench early model clean test
 
 all: partition-place top-place
 
 -include flow/partition.mk
 -include flow/top.mk
+-include flow/checks.mk
+
+# the test command, which CI runs
+test:
+	flow/test.sh
 
 bench:
 	$(SIGNOFF) run signoff/swizzler.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-swizzler

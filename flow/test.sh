@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# the test command: every step runs, and the last line counts the failures
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export BUILD=${BUILD:-build}
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+mkdir -p "$BUILD"
+step lock signoff lock
+
+# the partition's flow and the top's synthesis run beside the testbench
+( make partition-ci PARTITION_THREADS=6 > $BUILD/ci_partition_flow.log 2>&1; echo $? > $BUILD/ci_partition_flow.rc ) &
+partition_job=$!
+( make top-synth TOP_THREADS=2 > $BUILD/ci_top_synth.log 2>&1; echo $? > $BUILD/ci_top_synth.rc ) &
+top_job=$!
+
+step bench-top signoff run signoff/swizzler.toml --only lock,design,bench,coverage,mutants -j 5 --out $BUILD/signoff/ci-swizzler
+step bench-partition signoff run signoff/swizzler_partition.toml --only lock,design,bench -j 5 --out $BUILD/signoff/ci-swizzler_partition
+step xcheck make xcheck
+step xcheck-bad make xcheck-bad
+
+job_done() {
+  tail -30 "$1.log"
+  [ "$(cat "$1.rc" 2>/dev/null)" = 0 ]
+}
+
+wait $top_job
+step top-synth job_done $BUILD/ci_top_synth
+step early-top signoff run signoff/swizzler.toml --early $BUILD/swizzler/synth/netlist.v -j 4 --out $BUILD/signoff/ci-early-swizzler
+
+wait $partition_job
+step partition-flow job_done $BUILD/ci_partition_flow
+step early-partition signoff run signoff/swizzler_partition.toml --early $BUILD/swizzler_partition/layout/detail_place.odb -j 8 --out $BUILD/signoff/ci-early-swizzler_partition
+step scan-sim-partition make scan-sim-partition
+step scan-sim-bad make scan-sim-bad
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
