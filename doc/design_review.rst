@@ -76,8 +76,9 @@ Findings
      - serious
      - The ``clock_gate`` wrapper ORs the synchronized reset into the
        gate's enable.
-     - four-state reset simulation (``make xcheck``, not yet written),
-       gate-level simulation from random starts in sign-off
+     - four-state reset simulation (``make xcheck``), which also fails
+       on the gate without the reset in its enable (``make xcheck-bad``),
+       and gate-level simulation from random starts in sign-off
    * - R7
      - With the partitions' south edges on the die's edge, their south
        pins have no open side inside the die, and the top owns only M7
@@ -115,8 +116,8 @@ Findings
      - The top has at least six ``clk`` chains (seven are planned) and
        one ``pclk`` chain. Each level's chain count is set from its
        synthesized flop count.
-     - scan shift simulation (``make scan-sim``, not yet written), which
-       reports each chain's length
+     - scan shift simulation (``make scan-sim``), which reports each
+       chain's length, and the floorplan check's chain trace
 
 Second review
 -------------

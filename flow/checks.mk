@@ -1,0 +1,96 @@
+BUILD ?= build
+OPENROAD ?= openroad
+
+CHECKS_OUT = $(BUILD)/checks
+# the levels' layouts are read from here, and nothing in it is rebuilt
+CHECKS_LAYOUT ?= $(BUILD)
+CHECKS_PARTITION = $(CHECKS_LAYOUT)/swizzler_partition
+CHECKS_TOP = $(CHECKS_LAYOUT)/swizzler
+
+.PHONY: checks xcheck xcheck-bad scan-sim scan-sim-partition scan-sim-top scan-sim-bad \
+	targets targets-bad flat-timing flat-timing-bad
+
+checks: xcheck scan-sim targets flat-timing
+
+# four-state reset simulation
+xcheck:
+	@checks/xcheck.sh $(CHECKS_OUT)/xcheck
+
+# The clock gate without the reset in its enable must fail the gate watch, and a
+# completion state without its reset must fail the X watch.
+xcheck-bad:
+	@EXPECT="edges in reset" checks/expect_fail.sh xcheck $(CHECKS_OUT)/xcheck-bad/clock_gate.log \
+	  checks/xcheck.sh $(CHECKS_OUT)/xcheck-bad/clock_gate rtl/common/clock_gate.v=tests/cases/clock_gate_no_reset.sed
+	@EXPECT=unknown checks/expect_fail.sh xcheck $(CHECKS_OUT)/xcheck-bad/completion.log \
+	  checks/xcheck.sh $(CHECKS_OUT)/xcheck-bad/completion rtl/partition/slot_merge.v=tests/cases/slot_merge_no_completion_reset.sed
+
+# scan shift through every chain
+SCAN_PARTITION_DB ?= $(CHECKS_PARTITION)/layout/detail_place.odb
+SCAN_TOP_DB ?= $(CHECKS_TOP)/layout/detail_place.odb
+# a netlist given here is simulated in place of the database
+SCAN_PARTITION_NETLIST ?=
+SCAN_TOP_NETLIST ?=
+SCAN_PARTITION_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+SCAN_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	$(CHECKS_PARTITION)/views/swizzler_partition.lef
+
+scan-sim: scan-sim-partition scan-sim-top
+
+scan-sim-partition:
+	@SCAN_DB=$(SCAN_PARTITION_DB) SCAN_NETLIST=$(SCAN_PARTITION_NETLIST) SCAN_TOP=swizzler_partition \
+	  SCAN_LEFS="$(SCAN_PARTITION_LEFS)" checks/scan_sim.sh scan-sim $(CHECKS_OUT)/scan-sim/swizzler_partition
+
+# The partitions' chains are traced and simulated through the partition's own netlist.
+scan-sim-top: scan-sim-partition
+	@SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(SCAN_TOP_NETLIST) SCAN_TOP=swizzler \
+	  SCAN_LEFS="$(SCAN_PARTITION_LEFS) $(SCAN_TOP_LEFS)" \
+	  SCAN_BLOCK_CHAINS="swizzler_partition $(CHECKS_OUT)/scan-sim/swizzler_partition/chains.txt" \
+	  SCAN_BLOCK_NETLISTS=$(CHECKS_OUT)/scan-sim/swizzler_partition/netlist.v \
+	  checks/scan_sim.sh scan-sim $(CHECKS_OUT)/scan-sim/swizzler
+
+# the partition's netlist with two chains crossed
+scan-sim-bad:
+	@mkdir -p $(CHECKS_OUT)/scan-sim-bad
+	@SCAN_DB=$(SCAN_PARTITION_DB) SCAN_CASE=tests/cases/scan_chain_crossed.txt \
+	  SCAN_NETLIST=$(CHECKS_OUT)/scan-sim-bad/netlist.v \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 2 checks/scan_case.tcl > $(CHECKS_OUT)/scan-sim-bad/case.log 2>&1 \
+	  || { tail -5 $(CHECKS_OUT)/scan-sim-bad/case.log; exit 1; }
+	@EXPECT="chain 2" SCAN_NETLIST=$(CHECKS_OUT)/scan-sim-bad/netlist.v SCAN_TOP=swizzler_partition \
+	  SCAN_LEFS="$(SCAN_PARTITION_LEFS)" checks/expect_fail.sh scan-sim $(CHECKS_OUT)/scan-sim-bad/check.log \
+	  checks/scan_sim.sh scan-sim $(CHECKS_OUT)/scan-sim-bad/swizzler_partition
+
+# specification targets that sign-off does not measure
+# The overflow comes from the partition's global route stage and the report of its last route.
+TARGETS_ROUTE_LOG ?= $(CHECKS_PARTITION)/logs/global_route.log
+TARGETS_CONGESTION ?= $(CHECKS_PARTITION)/reports/congestion_repair_timing.rpt
+targets_run = TARGETS_PARTITION=$(CHECKS_PARTITION) TARGETS_TOP=$(CHECKS_TOP) \
+  TARGETS_ROUTE_LOG=$(TARGETS_ROUTE_LOG) TARGETS_CONGESTION=$(TARGETS_CONGESTION)
+
+targets:
+	@$(targets_run) checks/targets.sh $(CHECKS_OUT)/targets
+
+# The case asks for narrower channels between the partitions than the top has.
+targets-bad:
+	@EXPECT=top_partition_channel_um $(targets_run) TARGETS_OVERRIDE=tests/cases/targets_narrow_channel.tcl \
+	  checks/expect_fail.sh targets $(CHECKS_OUT)/targets-bad.log checks/targets.sh $(CHECKS_OUT)/targets-bad
+
+# flat timing across both levels, one sta session for each corner and mode
+# The partition's netlist and parasitics come from its hand-off views. The top's parasitics
+# are expected beside its final netlist, one file for each corner.
+FLAT_TOP_NETLIST ?= $(CHECKS_TOP)/final/final.v
+FLAT_TOP_SPEF_SS ?= $(CHECKS_TOP)/final/swizzler_ss.spef
+FLAT_TOP_SPEF_FF ?= $(CHECKS_TOP)/final/swizzler_ff.spef
+FLAT_PARTITION_NETLIST ?= $(CHECKS_PARTITION)/views/final.v
+FLAT_PARTITION_SPEF_SS ?= $(CHECKS_PARTITION)/views/swizzler_partition_ss.spef
+FLAT_PARTITION_SPEF_FF ?= $(CHECKS_PARTITION)/views/swizzler_partition_ff.spef
+flat_run = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+  FLAT_PARTITION_SPEF_SS=$(FLAT_PARTITION_SPEF_SS) FLAT_PARTITION_SPEF_FF=$(FLAT_PARTITION_SPEF_FF)
+
+flat-timing:
+	@$(flat_run) checks/flat_timing.sh $(CHECKS_OUT)/flat-timing
+
+# The case adds a hold uncertainty that no path can meet.
+flat-timing-bad:
+	@EXPECT="negative slack" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
+	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-bad.log checks/flat_timing.sh $(CHECKS_OUT)/flat-timing-bad
