@@ -177,7 +177,8 @@ A second review found five further cases.
      - Gathers write in any order. The issue stage must not send a
        gather whose destination registers overlap those of an unfinished
        gather of the same warp.
-     - the testbench's issue model keeps the rule
+     - ``test=merge``, whose issue model keeps the rule and checks each
+       gather's writes on their own
      - settled in the specification
 
 Checked without a fault

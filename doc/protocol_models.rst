@@ -200,6 +200,11 @@ R5             Without the live-tag vector, a repeated return for a tag is route
                through a context that no gather owns.
 ============== ===================================================================
 
+The testbench runs the first three as cases CE1 (port runs ahead) and CE3
+(slot drained twice) in ``test=grants`` and CE2 (full beat in the wait) in
+``test=merge``. R1 to R5 run under their own names, as the design review
+lists them. Each run prints the name of a case as it starts.
+
 The fixed rules pass in every configuration below. The check on written lanes
 was seen to fail once, on a copy outside the repository in which forwarding
 took ``rd_out`` instead of the merged data. The other assertions that no

@@ -18,6 +18,11 @@ sdc = ["constraints/swizzler_partition_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# the top's context SRAMs, for the bench that tests the partition in place
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,6 +34,7 @@
 
   // one access, driven on the falling edge so that the rising edge sees it settled
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value);
+    realtime started;
     while (apb_busy)
       @(negedge pclk);
     apb_busy = 1;
@@ -43,6 +44,7 @@
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = value;
+    started = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
     apb_waits = 0;
@@ -52,7 +54,8 @@
         break;
       apb_waits++;
       if (apb_waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB %s of 0x%03h gets no apb_pready", access_name(write), address));
+        fail($sformatf("APB %s of 0x%03h, apb_psel high from %.1f ns, gets no apb_pready in %0d pclk cycles",
+                       access_name(write), address, started, APB_WAIT_LIMIT));
         break;
       end
     end

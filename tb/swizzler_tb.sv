@@ -4,6 +4,7 @@ module swizzler_tb;
 
   localparam int GATHERS = 1024;
   localparam int TAGS = 64;
+  localparam int WARP_SLOTS = 12;
   localparam int CREDITS = 8;
   localparam int PLAN_BEATS = 80;
   localparam int REPLAY_LINES = 1024;
@@ -244,7 +245,7 @@ module swizzler_tb;
   int issue_turn;
   int issue_gather;
   logic [127:0] template_word [$];
-  bit template_pick [$];
+  int template_pick [$];
   int template_replay [$];
   int template_style [$];
   int accepted_gathers;
@@ -257,6 +258,11 @@ module swizzler_tb;
   localparam int BEATS_PARTIAL = 1;
   localparam int BEATS_MIXED = 2;
   localparam int BEATS_CASES = 3;
+  localparam int BEATS_SCRIPT = 4;
+
+  localparam int PICK_FIXED = 0;
+  localparam int PICK_FREE = 1;
+  localparam int PICK_OVERLAP = 2;
 
   function automatic logic [31:0] random_mask();
     case (issue_mask_mode)
@@ -340,7 +346,7 @@ module swizzler_tb;
     if (issue_mode == ISSUE_RANDOM && issue_budget > 0) begin
       if (template_word.size() == 0) begin
         template_word.push_back(random_instruction());
-        template_pick.push_back(1'b1);
+        template_pick.push_back(PICK_FREE);
         template_replay.push_back(-1);
         template_style.push_back(issue_beat_style);
         issue_budget--;
@@ -349,10 +355,10 @@ module swizzler_tb;
     if (issue_mode == ISSUE_OFF || template_word.size() == 0)
       return -1;
     word = template_word[0];
-    if (template_pick[0]) begin
+    if (template_pick[0] == PICK_FREE) begin
       if (!pick_register(word))
         return -1;
-    end else if (registers_overlap(int'(word[57:56]), word[39:32])) begin
+    end else if (template_pick[0] == PICK_FIXED && registers_overlap(int'(word[57:56]), word[39:32])) begin
       return -1;
     end
     void'(template_word.pop_front());
@@ -386,6 +392,9 @@ module swizzler_tb;
   int tu_partial_percent;
   bit tu_shuffle;
   bit tu_junk_in_reset;
+  longint ready_seen_at;
+  int watch_tag;
+  logic [54:0] watch_payloads [$];
   logic [5:0] dead_tags [$];
   logic [7:0] dead_lanes [$];
   logic dead_last [$];
@@ -573,6 +582,12 @@ module swizzler_tb;
       if (entry[lane])
         data[32 * lane +: 32] = lane_value(gather);
     texel = g_offset[gather] ? tu_sub[tag] : int'(entry[11:10]);
+
+    // step the format cases once more per beat, so that each case meets every lane
+    if (g_beat_style[gather] == BEATS_CASES) begin
+      int texel_format = int'(g_format[gather]);
+      case_next[texel_format] = (case_next[texel_format] + 1) % case_count[texel_format];
+    end
     drive_beat(gather, texel, int'(entry[9:8]), entry[7:0], last, data, 6'(tag),
                g_offset[gather] ? 2'(random_word()) : entry[11:10]);
     if (last)
@@ -642,6 +657,68 @@ module swizzler_tb;
     return 1;
   endfunction
 
+  // directed beats, sent in order once their sub-request has gone out
+  int script_gather [$];
+  int script_sub [$];
+  int script_texel [$];
+  int script_row [$];
+  logic [7:0] script_lanes [$];
+  logic script_last [$];
+  int script_gap [$];
+  int script_waited;
+
+  function automatic void script_beat(input int gather, input int sub, input int texel, input int row,
+                                      input logic [7:0] lanes, input logic last, input int gap);
+    script_gather.push_back(gather);
+    script_sub.push_back(sub);
+    script_texel.push_back(texel);
+    script_row.push_back(row);
+    script_lanes.push_back(lanes);
+    script_last.push_back(last);
+    script_gap.push_back(gap);
+  endfunction
+
+  function automatic bit send_script_beat();
+    int gather;
+    int sub;
+    int tag;
+    int texel;
+    logic [255:0] data;
+    if (script_gather.size() == 0)
+      return 0;
+    gather = script_gather[0];
+    sub = script_sub[0];
+    if (g_subs[gather] <= sub)
+      return 0;
+    if (script_waited < script_gap[0]) begin
+      script_waited++;
+      return 0;
+    end
+    tag = int'(g_tag[gather][sub]);
+    if (!tu_live[tag] || tu_gather[tag] != gather) begin
+      fail($sformatf("bench error: directed beat for gather %0d sub-request %0d has no live tag", gather, sub));
+      return 0;
+    end
+    script_waited = 0;
+    texel = g_offset[gather] ? sub : script_texel[0];
+    data = random_beat_data();
+    for (int lane = 0; lane < 8; lane++)
+      if (script_lanes[0][lane])
+        data[32 * lane +: 32] = lane_value(gather);
+    drive_beat(gather, texel, script_row[0], script_lanes[0], script_last[0], data, 6'(tag),
+               g_offset[gather] ? 2'(random_word()) : 2'(texel));
+    if (script_last[0])
+      release_tag(tag);
+    void'(script_gather.pop_front());
+    void'(script_sub.pop_front());
+    void'(script_texel.pop_front());
+    void'(script_row.pop_front());
+    void'(script_lanes.pop_front());
+    void'(script_last.pop_front());
+    void'(script_gap.pop_front());
+    return 1;
+  endfunction
+
   // register file
   int grant_mode;
   int grant_percent;
@@ -658,18 +735,36 @@ module swizzler_tb;
   localparam int GRANT_ALL = 0;
   localparam int GRANT_RANDOM = 1;
   localparam int GRANT_PATTERN = 2;
+  localparam int GRANT_SCRIPT = 3;
 
-  function automatic int find_gather(input int partition, input int bank, input logic [7:0] register);
+  function automatic bit row_matches(input int gather, input int bank, input logic [7:0] mask, input logic [255:0] data);
+    if (!gather_complete(gather) || mask != g_mask[gather][7:0])
+      return 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (mask[lane] && data[32 * lane +: 32] !== expected_lane(gather, bank, lane))
+        return 0;
+    return 1;
+  endfunction
+
+  // Gathers to one register may be in flight together and drain in either order, so
+  // a new slot on a port is matched by its row 0 as well as its register.
+  function automatic int find_gather(input int partition, input int bank, input logic [7:0] register,
+                                     input logic [7:0] mask, input logic [255:0] data);
+    int first = -1;
     foreach (open_list[partition][index]) begin
       int gather = open_list[partition][index];
       bit started = 0;
       foreach (drain_order[partition][position])
         if (drain_order[partition][position] == gather)
           started = 1;
-      if (!started && port_register(gather, bank) == register)
+      if (started || port_register(gather, bank) != register)
+        continue;
+      if (row_matches(gather, bank, mask, data))
         return gather;
+      if (first < 0)
+        first = gather;
     end
-    return -1;
+    return first;
   endfunction
 
   function automatic void finish_gather(input int gather);
@@ -704,7 +799,7 @@ module swizzler_tb;
           return;
         end
       end else begin
-        gather = find_gather(partition, bank, register);
+        gather = find_gather(partition, bank, register, mask, data);
         if (gather < 0) begin
           fail($sformatf("port %0d.%0d writes register %0d row %0d, which no open gather of the partition owns",
                          partition, bank, register, row));
@@ -818,6 +913,15 @@ module swizzler_tb;
     dead_lanes.delete();
     dead_last.delete();
     replay_beats.delete();
+    script_gather.delete();
+    script_sub.delete();
+    script_texel.delete();
+    script_row.delete();
+    script_lanes.delete();
+    script_last.delete();
+    script_gap.delete();
+    script_waited = 0;
+    ready_seen_at = -1;
     for (int port = 0; port < 16; port++) begin
       port_gather[port] = -1;
       port_row[port] = 0;
@@ -891,8 +995,8 @@ module swizzler_tb;
       fail($sformatf("sub-request uses tag %0d, which is still live", tag));
     if (sub == 0 && TAGS - live_tag_count() < sub_requests(gather))
       fail($sformatf("gather sent with %0d tags free, needs %0d", TAGS - live_tag_count(), sub_requests(gather)));
-    if (sub == 0 && busy_slots(int'(g_part[gather])) >= 16)
-      fail($sformatf("partition %0d takes a gather with 16 slots busy", g_part[gather]));
+    if (sub == 0 && busy_slots(int'(g_part[gather])) >= WARP_SLOTS)
+      fail($sformatf("partition %0d takes a gather with all %0d slots busy", g_part[gather], WARP_SLOTS));
     g_tag[gather][sub] = 6'(tag);
     g_subs[gather] = sub + 1;
     if (g_subs[gather] == sub_requests(gather))
@@ -908,9 +1012,11 @@ module swizzler_tb;
     tu_seen_since_reset[tag] = 1'b1;
     tu_ready_at[tag] = cycle + longint'(tu_latency_min + random_below(tu_latency_max - tu_latency_min + 1));
     tu_order.push_back(tag);
+    if (tag == watch_tag)
+      watch_payloads.push_back(g_payload[gather]);
     tu_plan_head[tag] = 0;
     tu_plan_count[tag] = 0;
-    if (g_replay[gather] < 0)
+    if (g_replay[gather] < 0 && g_beat_style[gather] != BEATS_SCRIPT)
       make_plan(tag);
   endfunction
 
@@ -920,6 +1026,8 @@ module swizzler_tb;
       fail($sformatf("tex_ret_credit pulses while the texture unit is in reset, so the credit is lost (rst_n %0d extra %0d)", rst_n, tu_reset_extra));
       return;
     end
+    if (ready_seen_at < 0)
+      fail("tex_ret_credit pulses before tex_req_ready has been seen high since the core reset");
     ready = cycle + longint'(tu_credit_delay_min + random_below(tu_credit_delay_max - tu_credit_delay_min + 1)) - 1;
     if (tu_credit_ready.size() > 0 && tu_credit_ready[$] > ready)
       ready = tu_credit_ready[$];
@@ -984,7 +1092,7 @@ module swizzler_tb;
       reset_age = 0;
       if (after_reset < 3) begin
         after_reset = after_reset + 1;
-        if (after_reset <= 2)
+        if (after_reset <= 2 && !scan_mode)
           check_quiet("core reset leaving its synchronizer");
       end
 
@@ -1001,6 +1109,8 @@ module swizzler_tb;
         accept_sub_request();
       if (tex_ret_credit)
         take_credit();
+      if (tex_req_ready && ready_seen_at < 0)
+        ready_seen_at = cycle;
       for (int port = 0; port < 16; port++)
         if (rf_wr_valid[port])
           check_port(port, rf_grant_bank[port]);
@@ -1015,6 +1125,8 @@ module swizzler_tb;
         sent = send_dead_beat();
         if (!sent && replay_active)
           sent = send_replay_beat();
+        if (!sent)
+          sent = send_script_beat();
         if (!sent)
           sent = send_planned_beat();
         if (sent)
@@ -1033,6 +1145,7 @@ module swizzler_tb;
           grant_drive <= grant_pattern[grant_step % grant_pattern.size()] & ~grant_withhold;
           grant_step++;
         end
+        GRANT_SCRIPT: ;
         default: grant_drive <= ~grant_withhold;
       endcase
     end
@@ -1068,7 +1181,7 @@ module swizzler_tb;
       if (open_list[partition].size() > 0)
         return 0;
     return split_queue.size() == 0 && tu_order.size() == 0 && dead_tags.size() == 0
-        && tu_credit_ready.size() == CREDITS && replay_beats.size() == 0;
+        && tu_credit_ready.size() == CREDITS && replay_beats.size() == 0 && script_gather.size() == 0;
   endfunction
 
   function automatic void report_open();
