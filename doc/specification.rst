@@ -429,8 +429,13 @@ utilization of 50% (cells and macros over the core). At the estimate of
 26,000 cells in 3,700 um2 (0.142 um2 a cell), and 6,224 um2 for four
 SRAMs of 33.25 by 46.8 um, the core is (3,700 + 6,224) / 0.5 = 19,850 um2.
 With a height of 1.5 times the width, the width is the square root of
-19,850 / 1.5, which gives 115 by 172.5 um. The cell area is an estimate
-until synthesis.
+19,850 / 1.5, which gives 115 by 172.5 um.
+
+At RTL freeze the outline was sized again from the synthesized netlist of
+29,407 cells in 3,646 um2, with the same rule. The die was kept at 3:2 and
+snapped to the M5 track and row grids, which gives 117.072 by 175.5 um and
+49.6% starting utilization. The figures below are derived from the
+estimate's outline, and each grows by about 2 um with the final one.
 
 The SRAMs of texels 0 and 1 are stacked against the west edge with their
 pins facing east (MY). Those of texels 2 and 3 are stacked against the
@@ -494,6 +499,11 @@ top room to reach their south pins from below. The die is 222 um tall,
 which leaves 222 - 5 - 172.5 = 44.5 um above the partitions for the spine.
 All positions are derived from the partition's abstract by query, and move
 with it at RTL freeze.
+
+With the partition's final outline of 117.072 by 175.5 um, the die is
+507.744 by 224.64 um. The partitions stand at x = 4.608, 131.760, 258.912
+and 386.064 um and y = 5.04 um, 10.08 um apart, on the placement and track
+grids, and 44.1 um of the die's height is left for the spine.
 
 The spine runs along the north edge. Returns and sub-requests enter at its
 middle. The context SRAMs (8.36 by 28 um each) sit beside the return
