@@ -6,16 +6,26 @@ PARTITION_FLOW = flow/swizzler_partition
 PARTITION_RTL ?= $(sort $(wildcard rtl/partition/*.v)) rtl/common/clock_gate.v
 PARTITION_SDC = constraints/swizzler_partition_func.sdc
 PARTITION_THREADS ?= 4
+PARTITION_ROUTE_THREADS ?= 8
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair.
 PARTITION_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 PARTITION_SCRIPTS = flow/common/setup.tcl $(PARTITION_FLOW)/settings.tcl
+PARTITION_ROUTE_SCRIPTS = $(PARTITION_SCRIPTS) $(PARTITION_FLOW)/route_settings.tcl
 PARTITION_CONSTRAINTS = $(wildcard constraints/swizzler_partition_*.sdc)
+
+PARTITION_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PARTITION_LEFS = $(PARTITION_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PARTITION_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PARTITION_PLATFORM)/lef/fakeram7_64x256.lef
+# the slot SRAMs have no layout, so their cells stay empty in the GDS
+PARTITION_GDS = $(foreach vt,L R SL,$(PARTITION_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: partition-synth partition-floorplan partition-pdn partition-scan partition-place \
 	partition-detail partition-report partition-ci partition-check partition-check-bad \
-	partition-early partition-force
+	partition-early partition-force partition-cts partition-groute partition-droute partition-eco \
+	partition-final partition-handoff partition-picture
 
 # A stage runs again when the checksums of its inputs change, not their dates.
 # Each stamp is rewritten only when its content differs.
@@ -27,7 +37,7 @@ define partition_stamp
 endef
 
 define partition_stage
-@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(PARTITION_THREADS) SDC=$(PARTITION_SDC) \
+@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(or $(4),$(PARTITION_THREADS)) ROUTE_CORES=$(PARTITION_ROUTE_THREADS) SDC=$(PARTITION_SDC) \
   REPORTS=$(PARTITION_OUT)/reports IN=$(2) OUT=$(3) NETLIST=$(PARTITION_OUT)/synth/netlist.v \
   $(OPENROAD) -no_init -no_splash -exit $(PARTITION_FLOW)/$(1).tcl > $(PARTITION_OUT)/logs/$(1).log 2>&1 \
   || { tail -40 $(PARTITION_OUT)/logs/$(1).log; exit 1; }; \
@@ -86,6 +96,75 @@ $(PARTITION_OUT)/report.sum: $(PARTITION_OUT)/layout/detail_place.odb partition-
 $(PARTITION_OUT)/reports/worst_paths.txt: $(PARTITION_OUT)/report.sum
 	$(call partition_stage,report,$(PARTITION_OUT)/layout/detail_place.odb,)
 
+$(PARTITION_OUT)/cts.sum: $(PARTITION_OUT)/layout/detail_place.odb partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/cts.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_OUT)/layout/cts.odb: $(PARTITION_OUT)/cts.sum
+	$(call partition_stage,cts,$(PARTITION_OUT)/layout/detail_place.odb,$@)
+
+$(PARTITION_OUT)/global_route.sum: $(PARTITION_OUT)/layout/cts.odb partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/global_route.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_OUT)/layout/global_route.odb: $(PARTITION_OUT)/global_route.sum
+	$(call partition_stage,global_route,$(PARTITION_OUT)/layout/cts.odb,$@)
+
+$(PARTITION_OUT)/detail_route.sum: $(PARTITION_OUT)/layout/global_route.odb partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/detail_route.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_OUT)/layout/detail_route.odb: $(PARTITION_OUT)/detail_route.sum
+	$(call partition_stage,detail_route,$(PARTITION_OUT)/layout/global_route.odb,$@,$(PARTITION_ROUTE_THREADS))
+
+$(PARTITION_OUT)/eco.sum: $(PARTITION_OUT)/layout/detail_route.odb partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/eco.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_OUT)/layout/eco.odb: $(PARTITION_OUT)/eco.sum
+	$(call partition_stage,eco,$(PARTITION_OUT)/layout/detail_route.odb,$@)
+
+# PARTITION_ECO=0 takes the detailed route to the final stage as it is, for a
+# first sign-off run that names the violations the ECO stage is to repair.
+PARTITION_ECO ?= 1
+PARTITION_ROUTED = $(PARTITION_OUT)/layout/$(if $(filter 1,$(PARTITION_ECO)),eco,detail_route).odb
+
+$(PARTITION_OUT)/final.sum: $(PARTITION_ROUTED) partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/final.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_OUT)/final/final.odb: $(PARTITION_OUT)/final.sum
+	$(call partition_stage,final,$(PARTITION_ROUTED),$@)
+
+# The layer map's LEF paths count from the DEF's folder, so the map is written beside it.
+$(PARTITION_OUT)/final/final.gds: $(PARTITION_OUT)/final/final.odb
+	@cd $(CURDIR) && start=$$(date +%s) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(PARTITION_LEFS) --reference-dir $(@D) > $(PARTITION_OUT)/logs/gds.log 2>&1 \
+	  && GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=swizzler_partition \
+	  -rd in_def=$(@D)/final.def -rd in_files="$(PARTITION_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(PARTITION_OUT)/logs/gds.log 2>&1 \
+	  || { tail -40 $(PARTITION_OUT)/logs/gds.log; exit 1; }; \
+	  echo "klayout gds: $$(( $$(date +%s) - start )) s"
+
+# Hand-off views: one corner a session, each from the routed layout's own
+# extraction, and the constraints by mode.
+PARTITION_VIEWS = $(PARTITION_OUT)/views
+$(PARTITION_VIEWS)/handoff.sum: $(PARTITION_OUT)/final/final.odb partition-force
+	$(call partition_stamp,$< $(PARTITION_FLOW)/views.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+
+$(PARTITION_VIEWS)/final.v: $(PARTITION_VIEWS)/handoff.sum
+	@cd $(CURDIR) && mkdir -p $(PARTITION_VIEWS) && for view in ss tt ff func shift; do \
+	  NUM_CORES=$(PARTITION_THREADS) VIEW=$$view SDC=$(PARTITION_SDC) IN=$(PARTITION_OUT)/final/final.odb \
+	  OUT=$(PARTITION_VIEWS) REPORTS=$(PARTITION_OUT)/reports \
+	  $(OPENROAD) -no_init -no_splash -exit $(PARTITION_FLOW)/views.tcl > $(PARTITION_OUT)/logs/views_$$view.log 2>&1 \
+	  || { tail -40 $(PARTITION_OUT)/logs/views_$$view.log; exit 1; }; \
+	  echo "openroad views: $$view"; \
+	done
+
+# layout picture for the documents
+PARTITION_PICTURE = doc/images/swizzler_partition.png
+$(PARTITION_PICTURE): $(PARTITION_OUT)/final/final.odb
+	@mkdir -p $(@D) && cd $(CURDIR) && QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ RESOLUTION=0.3 \
+	  $(OPENROAD) -no_init -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION_OUT)/logs/picture.log 2>&1 \
+	  || { tail -20 $(PARTITION_OUT)/logs/picture.log; exit 1; }
+
 partition-synth: $(PARTITION_OUT)/synth/netlist.v
 partition-floorplan: $(PARTITION_OUT)/layout/floorplan.odb
 partition-pdn: $(PARTITION_OUT)/layout/pdn.odb
@@ -93,6 +172,13 @@ partition-scan: $(PARTITION_OUT)/layout/scan.odb
 partition-place: $(PARTITION_OUT)/layout/global_place.odb
 partition-detail: $(PARTITION_OUT)/layout/detail_place.odb
 partition-report: $(PARTITION_OUT)/reports/worst_paths.txt
+partition-cts: $(PARTITION_OUT)/layout/cts.odb
+partition-groute: $(PARTITION_OUT)/layout/global_route.odb
+partition-droute: $(PARTITION_OUT)/layout/detail_route.odb
+partition-eco: $(PARTITION_OUT)/layout/eco.odb
+partition-final: $(PARTITION_OUT)/final/final.odb $(PARTITION_OUT)/final/final.gds
+partition-handoff: partition-final $(PARTITION_VIEWS)/final.v
+partition-picture: $(PARTITION_PICTURE)
 
 # floorplan and scan targets
 partition_check = cd $(CURDIR) && CHECK_DB=$(PARTITION_OUT)/layout/detail_place.odb \

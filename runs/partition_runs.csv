@@ -2,3 +2,4 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 partition_placement_1,swizzler_partition,detail_place,-14.4,-93.4,8.0,not run,not run,4434,partition_placement_1.rst
 partition_synthesis_slots,swizzler_partition,synthesis,not run,not run,not run,not run,not run,3677,partition_synthesis_slots.rst
 partition_placement_2,swizzler_partition,detail_place,-5.1,-5.1,7.8,not run,not run,4307,partition_placement_2.rst
+partition_route_1,swizzler_partition,detail_route (stopped),-8.5,-8.5,3.0,0,2 (stopped),4934,partition_route_1.rst

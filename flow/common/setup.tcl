@@ -40,10 +40,35 @@ proc read_constraints {sdc} {
   }
 }
 
-proc open_stage {db} {
+# One STA corner each, from the tree on: setup is repaired at slow, hold at fast.
+proc read_corner_libraries {corners} {
+  global platform_dir vt_tags macro_masters
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt $vt_tags {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*] {
+          if {![string match *_250407.* $file]} { read_liberty -corner $corner $file }
+        }
+      }
+    }
+    # the slot SRAMs have a typical view only
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+  }
+}
+
+proc open_stage {db {corners {}}} {
   global platform_dir dont_use
   set_thread_count $::env(NUM_CORES)
-  read_libraries
+  if {[llength $corners]} {
+    read_corner_libraries $corners
+  } else {
+    read_libraries
+  }
   read_db $db
   read_constraints $::env(SDC)
   source $platform_dir/setRC.tcl
