@@ -22,7 +22,7 @@ VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.l
 	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib
 
 .PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
-	top-cts top-global-route top-detail-route top-final top-gds top-early top-force
+	top-cts top-global-route top-detail-route top-final top-gds top-picture top-early top-force
 
 # A stage runs again when the checksums of its inputs change, not their dates.
 # Each stamp is rewritten only when its content differs.
@@ -158,6 +158,12 @@ $(TOP_OUT)/final/final.gds: $(TOP_OUT)/gds.sum
 	  || { tail -40 $(TOP_OUT)/logs/gds.log; exit 1; }; \
 	  echo "klayout gds: $$(( $$(date +%s) - start )) s"
 
+# layout picture for the documents, routing layers only
+doc/images/swizzler.png: $(TOP_OUT)/final/final.gds $(TOP_FLOW)/picture.py
+	@mkdir -p $(@D)
+	klayout -zz -rd gds=$< -rd out=$@ -rd width=1200 -rd height=560 \
+	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(TOP_FLOW)/picture.py
+
 partition-views: $(VIEWS)
 top-synth: $(TOP_OUT)/synth/netlist.v
 top-floorplan: $(TOP_OUT)/layout/floorplan.odb
@@ -171,6 +177,7 @@ top-global-route: $(TOP_OUT)/layout/global_route.odb
 top-detail-route: $(TOP_OUT)/layout/detail_route.odb
 top-final: $(TOP_OUT)/final/final.odb
 top-gds: $(TOP_OUT)/final/final.gds
+top-picture: doc/images/swizzler.png
 
 top-early: $(TOP_OUT)/synth/netlist.v
 	signoff run signoff/swizzler.toml --early $< --out $(BUILD)/signoff/swizzler.early

@@ -16,7 +16,12 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $stubs
 
 buffer_ports -inputs -outputs
+
+# The functional SDC holds the scan controls constant, and repair_design leaves a constant net
+# alone. They are freed for the repair, so that scan_en gets a buffer tree for shift.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_connect
 
 detailed_placement

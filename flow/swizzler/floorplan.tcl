@@ -68,7 +68,9 @@ dict for {index inst} $partitions {
 }
 
 # context macros
-# They stand either side of the return intake with their pins facing it.
+# They stand either side of the return intake with their pins facing it, against the north
+# edge. Centred in the spine they left two slivers for its horizontal wiring, and global
+# routing overflowed beside them.
 set contexts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { lappend contexts [list [$inst getName] $inst] }
@@ -80,7 +82,7 @@ foreach entry [lsort -index 0 $contexts] side {west east} {
   set master [$inst getMaster]
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
-  set y [snap [expr {$spine_bottom + ($core_top - $spine_bottom - $height) / 2}]]
+  set y [snap [expr {$core_top - $height}]]
   if {$side eq "west"} {
     place_macro -macro_name [$inst getName] -location [list [snap [expr {$middle - $context_offset - $width}]] $y] -orientation MY
   } else {

@@ -2,6 +2,7 @@ set here [file dirname [file normalize [info script]]]
 source $here/../common/setup.tcl
 
 set corner $::env(CORNER)
+set partition_root_buffer BUFx12f_ASAP7_75t_L
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set_thread_count $::env(NUM_CORES)
 
@@ -72,12 +73,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set model [string map [list $pin "$pin      function : \"$value\";\n"] $model]
   incr tied
 }
-# With an ideal clock, the model takes its clock tree path from the unbuffered net, and the top's
-# tree would balance to that. The view then states no insertion delay.
+# With an ideal clock, the model takes its clock tree path and its clock pin's capacitance from
+# the unbuffered net, and the top's tree would balance to the one and drive the other. Such a view
+# states no insertion delay, and gives the pin the input of the root buffer that the partition's
+# tree will present (an estimate until the partition has its tree).
 if {!$::clock_tree_built} {
   set tree_path {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (min|max)_clock_tree_path;\n( *cell_(rise|fall)\(scalar\) \{\n *values\("[-0-9.]+"\);\n *\}\n){2} *\}}
   set found [regsub -all $tree_path $model "" model]
   if {$found != 2} { error "expected two clock tree paths in $model_file, found $found" }
+  set root_input [get_property [get_lib_pins */$partition_root_buffer/A] capacitance]
+  set clock_pin {(pin\("clk"\) \{\n *direction : input;\n *clock : true;\n *capacitance : )[0-9.]+;}
+  if {[regsub $clock_pin $model "\\1$root_input;" model] != 1} { error "no clock pin capacitance in $model_file" }
+  puts "untreed view: clock pin given $root_input fF, no insertion delay"
 }
 
 set out [open $model_file w]

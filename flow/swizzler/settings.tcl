@@ -95,7 +95,7 @@ set setup_margin 10
 set hold_margin 10
 
 # routing
-set route_adjustment 0.25
+set route_adjustment 0.15
 set route_layers {M1 M7}
 
 # finishing

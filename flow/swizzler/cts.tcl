@@ -1,0 +1,86 @@
+set here [file dirname [file normalize [info script]]]
+source $here/../common/setup.tcl
+source $here/clocks.tcl
+source $here/settings.tcl
+
+open_corner_stage $::env(IN)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# The tree builder would put the context SRAMs on the partitions' macro tree, clocked well
+# ahead of the flops that feed them. Their clock pins leave the net here and join the
+# register tree afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# The clock gate wrapper names the RVT cell. On the tree it is swapped for its LVT twin, as the
+# clock buffers are, so that gated and free branches scale alike between corners.
+set lvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $lvt_gate }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+
+# context SRAMs on the nearest leaf of the register tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst $net]
+      break
+    }
+  }
+}
+if {![llength $leaves]} { error "the clock tree has no leaf buffers" }
+foreach iterm $sram_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $leaf 1]] }
+  }
+  $iterm connect [lindex $best 1]
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[lindex $best 1] getName]"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# The SDC is read again with the tree built, so that port budgets count from the mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_arrivals [report_path clock_arrivals_cts.txt]
+balance_partition_clocks 15.0 BUFx4_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+
+# Scan hops between gated and free branches need many hold buffers, which the default cap stops.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_arrivals [report_path clock_arrivals.txt]
+save_stage $::env(OUT)

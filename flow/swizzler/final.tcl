@@ -1,0 +1,46 @@
+set here [file dirname [file normalize [info script]]]
+source $here/../common/setup.tcl
+source $here/settings.tcl
+
+set_thread_count $::env(NUM_CORES)
+read_db $::env(IN)
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set base [file rootname $::env(OUT)]
+save_stage $::env(OUT)
+write_def $base.def
+write_verilog $base.v
+
+# supply feed points
+# The grid is fed from above at points on its M7 straps, about a bump pitch apart in both
+# directions, and not over every strap, which would hide the drop in the grid.
+set feed_pitch 50.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set out [open [report_path power_sources.toml] w]
+foreach net_name {VDD VSS} {
+  set columns {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} continue
+      if {[$box getDY] < [$die dy] / 2} continue
+      dict set columns [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+    }
+  }
+  set points {}
+  set last ""
+  foreach x [lsort -integer [dict keys $columns]] {
+    if {$last ne "" && $x - $last < $feed_pitch * $dbu} continue
+    set last $x
+    lassign [dict get $columns $x] y_low y_high
+    for {set y [expr {$y_low + $feed_pitch * $dbu / 2}]} {$y < $y_high} {set y [expr {$y + $feed_pitch * $dbu}]} {
+      lappend points [format {["%s", %.3f, %.3f]} $supply_pin_layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  puts $out "sources.$net_name = \[[join $points {, }]\]"
+  puts "$net_name: [llength $points] feed points"
+}
+close $out

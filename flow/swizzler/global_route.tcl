@@ -1,0 +1,32 @@
+set here [file dirname [file normalize [info script]]]
+source $here/../common/setup.tcl
+source $here/clocks.tcl
+source $here/settings.tcl
+
+set ::clock_tree_built 1
+open_corner_stage $::env(IN)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+pin_access
+global_route -congestion_report_file [report_path congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics
+# The incremental router took longer than a new route here, so the design is routed again.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+detailed_placement
+global_route -congestion_report_file [report_path congestion_repair.rpt] -verbose
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_arrivals [report_path clock_arrivals_route.txt]
+save_stage $::env(OUT)
