@@ -3,3 +3,6 @@ partition_placement_1,swizzler_partition,detail_place,-14.4,-93.4,8.0,not run,no
 partition_synthesis_slots,swizzler_partition,synthesis,not run,not run,not run,not run,not run,3677,partition_synthesis_slots.rst
 partition_placement_2,swizzler_partition,detail_place,-5.1,-5.1,7.8,not run,not run,4307,partition_placement_2.rst
 partition_route_1,swizzler_partition,detail_route (stopped),-8.5,-8.5,3.0,0,2 (stopped),4934,partition_route_1.rst
+top_placement_1,swizzler,detail_place,37.5,0.0,12.2,not run,not run,2499,top_placement_1.rst
+top_route_1,swizzler,global_route,-79.2,-265.9,-20.5,0,not run,3078,top_route_1.rst
+top_route_1,swizzler,detail_route stopped in its third pass,not run,not run,not run,0,2131,3078,top_route_1.rst
