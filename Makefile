@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 export BUILD THREADS
 
-.PHONY: all bench early model clean test
+.PHONY: all bench early model clean test signoff
 
 all: partition-place top-place
 
@@ -14,6 +14,15 @@ all: partition-place top-place
 # the test command, which CI runs
 test:
 	flow/test.sh
+
+# every level from a clean checkout to GDS, then the whole sign-off and the own checks
+# The partition's run must come first, since the top's levels check reads it.
+signoff: partition-handoff partition-picture top-gds
+	@status=0; \
+	$(SIGNOFF) run signoff/swizzler_partition.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/swizzler.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 bench:
 	$(SIGNOFF) run signoff/swizzler.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench-swizzler
