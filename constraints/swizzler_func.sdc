@@ -43,6 +43,13 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
+# scan outputs
+# In the netlist before scan the partitions' chain outputs reach these ports
+# straight from their last flops. Nothing outside reads them in this mode, so
+# they take a nominal budget of 100 ps.
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]

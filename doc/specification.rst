@@ -622,8 +622,16 @@ are the specification's:
      - 4 ns
      -
      -
+   * - ``scan_out`` in ``func``
+     - out
+     - 100 ps
+     -
+     - west
 
-Inputs at both levels are driven by ``BUFx4_ASAP7_75t_R``. The
+In ``func`` the scan inputs are held low, and each scan output carries the
+last flop of its chain, which nothing outside reads. Those outputs take a
+nominal budget of 100 ps. Inputs at both levels are driven by
+``BUFx4_ASAP7_75t_R``. The
 partition's budgets follow from the top's:
 
 .. list-table::
