@@ -34,9 +34,12 @@ later passes      10, 6, 6, 2, then 2          4, 4, 2, then 2
 ================= ============================ ============================
 
 The derating cut the first three passes' violations by 17 to 30%. Both
-routes end on the same two stubborn violations. The route was still in its
-stubborn-tile passes when these figures were taken, so no routed database,
-fill, GDS, hand-off views or sign-off run had been written.
+routes end on the same two stubborn violations. The route took 5,841 s and
+was saved with its two violations. The final stage then wrote the final
+database, and the GDS stream stopped at first, because the top's makefile
+had given the name of the partition's cell GDS list to the partition's own
+output. With that name changed the GDS was written in 9 s. The hand-off
+views and the sign-off run had not been made when the session ended.
 
 Not checked
 -----------

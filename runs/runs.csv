@@ -6,5 +6,5 @@ partition_route_1,swizzler_partition,detail_route (stopped),-8.5,-8.5,3.0,0,2 (s
 top_placement_1,swizzler,detail_place,37.5,0.0,12.2,not run,not run,2499,top_placement_1.rst
 top_route_1,swizzler,global_route,-79.2,-265.9,-20.5,0,not run,3078,top_route_1.rst
 top_route_1,swizzler,detail_route stopped in its third pass,not run,not run,not run,0,2131,3078,top_route_1.rst
-partition_route_2,swizzler_partition,detail_route (stubborn passes),3.8,0.0,2.6,0,2 (not finished),not read,partition_route_2.rst
+partition_route_2,swizzler_partition,final and GDS,3.8,0.0,2.6,0,2,not read,partition_route_2.rst
 top_route_2,swizzler,detail_route (pass 6 of 10),-79.2,-265.9,-20.5,0,97 (not finished),3078,top_route_2.rst
