@@ -61,7 +61,7 @@ proc signal_inputs {inst} {
 
 # a net that comes from the port through buffers alone
 proc driven_from_port {net port} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} { return 1 }
     }

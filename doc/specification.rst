@@ -525,7 +525,7 @@ leaves room for the repeaters of the spine fan-out.
    * - north
      - ``tex_req_*`` (98) and ``tex_ret_*`` (277), at the middle
      - 375
-     - 36 um of 500 um on M5
+     - 48 um of 508 um on M5 and M3
    * - west
      - ``issue_*`` (130), ``apb_*`` with ``pclk`` and ``presetn`` (83),
        scan (82)

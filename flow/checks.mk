@@ -8,9 +8,9 @@ CHECKS_PARTITION = $(CHECKS_LAYOUT)/swizzler_partition
 CHECKS_TOP = $(CHECKS_LAYOUT)/swizzler
 
 .PHONY: checks xcheck xcheck-bad scan-sim scan-sim-partition scan-sim-top scan-sim-bad \
-	targets targets-bad flat-timing flat-timing-bad
+	targets targets-bad flat-timing flat-timing-bad floorplan-top floorplan-top-bad
 
-checks: xcheck scan-sim targets flat-timing
+checks: xcheck scan-sim targets flat-timing floorplan-top
 
 # four-state reset simulation
 xcheck:
@@ -94,3 +94,22 @@ flat-timing:
 flat-timing-bad:
 	@EXPECT="negative slack" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
 	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-bad.log checks/flat_timing.sh $(CHECKS_OUT)/flat-timing-bad
+
+# floorplan and scan targets of the top
+CHECK_TOP_DB ?= $(CHECKS_TOP)/layout/detail_place.odb
+CHECK_TOP_FLOORPLAN ?= $(CHECKS_TOP)/layout/floorplan.odb
+floorplan_top_run = CHECK_DB=$(CHECK_TOP_DB) CHECK_FLOORPLAN=$(CHECK_TOP_FLOORPLAN) \
+  CHECK_SETTINGS=flow/swizzler/settings.tcl CHECK_LEVEL=top
+floorplan_top_check = $(OPENROAD) -no_init -no_splash -exit -threads 2 checks/floorplan_targets.tcl
+
+floorplan-top:
+	@mkdir -p $(CHECKS_OUT)
+	@$(floorplan_top_run) $(floorplan_top_check) > $(CHECKS_OUT)/floorplan-top.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/floorplan-top.log; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_OUT)/floorplan-top.log
+
+# The case asks for the outline and partition row that the estimate's partition gave.
+floorplan-top-bad:
+	@EXPECT="outline, partition_place, partition_lift" $(floorplan_top_run) \
+	  CHECK_OVERRIDE=tests/cases/floorplan_top_estimate_outline.tcl \
+	  checks/expect_fail.sh floorplan-top $(CHECKS_OUT)/floorplan-top-bad.log $(floorplan_top_check)

@@ -14,14 +14,13 @@ TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_7
 TOP_SCRIPTS = $(wildcard flow/common/*.tcl) $(TOP_FLOW)/settings.tcl
 TOP_CONSTRAINTS = $(wildcard constraints/swizzler_*.sdc)
 
-# partition views
+# The partition's hand-off views, which its own flow writes from its routed database (make
+# partition-handoff). The top is placed, clocked and timed against these only.
 VIEWS_OUT = $(BUILD)/swizzler_partition/views
-VIEWS_SOURCE ?= $(BUILD)/swizzler_partition/layout/detail_place.odb
-VIEWS_SDC = constraints/swizzler_partition_func.sdc
 VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.lib \
 	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib
 
-.PHONY: partition-views top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
 	top-cts top-global-route top-detail-route top-final top-gds top-picture top-early top-force
 
 # A stage runs again when the checksums of its inputs change, not their dates.
@@ -44,20 +43,8 @@ endef
 
 top-force:
 
-# The partition's database is read, never made here: naming it as a prerequisite would let make
-# run the partition's own stages into its folder.
-$(VIEWS_OUT)/views.sum: top-force
-	@test -f $(VIEWS_SOURCE) || { echo "$(VIEWS_SOURCE) is missing: run the partition's flow first"; exit 1; }
-	$(call top_stamp,$(VIEWS_SOURCE) $(TOP_FLOW)/partition_views.tcl flow/common/setup.tcl $(wildcard constraints/swizzler_partition_*.sdc))
-
-# One corner a session, and the abstract with the slow view.
-$(VIEWS): $(VIEWS_OUT)/views.sum
-	@cd $(CURDIR) && for corner in ss tt ff; do \
-	  NUM_CORES=$(TOP_THREADS) CORNER=$$corner SDC=$(VIEWS_SDC) IN=$(VIEWS_SOURCE) OUT=$(VIEWS_OUT) \
-	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/partition_views.tcl > $(VIEWS_OUT)/logs/views_$$corner.log 2>&1 \
-	  || { tail -40 $(VIEWS_OUT)/logs/views_$$corner.log; exit 1; }; \
-	  echo "openroad partition views: $$corner"; \
-	done
+$(VIEWS): $(PARTITION_VIEWS)/final.v
+	@test -f $@ || { echo "$@ is missing from the partition's hand-off"; exit 1; }
 
 $(TOP_OUT)/synth.sum: $(TOP_RTL) top-force
 	$(call top_stamp,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_SDC),$(TOP_SYNTH_DONT_USE))
@@ -164,7 +151,6 @@ doc/images/swizzler.png: $(TOP_OUT)/final/final.gds $(TOP_FLOW)/picture.py
 	klayout -zz -rd gds=$< -rd out=$@ -rd width=1200 -rd height=560 \
 	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(TOP_FLOW)/picture.py
 
-partition-views: $(VIEWS)
 top-synth: $(TOP_OUT)/synth/netlist.v
 top-floorplan: $(TOP_OUT)/layout/floorplan.odb
 top-pdn: $(TOP_OUT)/layout/pdn.odb

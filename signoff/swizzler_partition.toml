@@ -23,6 +23,18 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# A write port serves one register bank, and register r lies in bank r mod 4, so the two low
+# bits of each port's destination register are its bank index.
+[[allow]]
+what = "constant_output"
+names = ["rf_wr_reg[0]", "rf_wr_reg[1]", "rf_wr_reg[8]", "rf_wr_reg[9]", "rf_wr_reg[16]", "rf_wr_reg[17]", "rf_wr_reg[24]", "rf_wr_reg[25]"]
+reason = "each write port serves one register bank, so the low two bits of its destination register are the bank index (Interface specification, partition ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset synchronizer: its rst_n comes synchronized from the top, whose synchronizers take the scan-mode bypass; the port keeps the partitions' scan interface whole"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,6 +14,18 @@ save_stage $::env(OUT)
 write_def $base.def
 write_verilog $base.v
 
+# Parasitics for flat timing across the levels, one file a corner; the kit has one extraction
+# model, so both hold the same values. Extraction comes after the database and DEF are
+# written, since it drops the router's patches.
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {ss ff} {
+  set spef [file join [file dirname $base] swizzler_$corner.spef]
+  write_spef $spef
+  if {![file exists $spef]} { error "no parasitics written to $spef" }
+}
+
 # supply feed points
 # The grid is fed from above at points on its M7 straps, about a bump pitch apart in both
 # directions, and not over every strap, which would hide the drop in the grid.

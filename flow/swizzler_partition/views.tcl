@@ -2,6 +2,7 @@ set here [file dirname [file normalize [info script]]]
 source $here/../common/setup.tcl
 source $here/settings.tcl
 source $here/route_settings.tcl
+source $here/../common/tied_outputs.tcl
 
 set view $::env(VIEW)
 set out $::env(OUT)
@@ -34,6 +35,7 @@ read_constraints $::env(SDC)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name swizzler_partition_$view -cell_name swizzler_partition \
   $out/swizzler_partition_$view.lib
+mark_tied_outputs $out/swizzler_partition_$view.lib
 
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/swizzler_partition.lef
