@@ -1,7 +1,6 @@
 module issue_intake (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         scan_en,
   input  wire         issue_enable,
 
   input  wire         issue_valid,
@@ -38,34 +37,20 @@ module issue_intake (
     end
   end
 
+  // The data registers load through enables rather than clock gates. Their enables follow
+  // issue_valid late in the cycle, and a gate near the root of the top's clock tree is
+  // clocked well ahead of the registers it drives.
+
   // head register, loaded from the skid entry first
-  wire head_clk;
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_free & (skid_valid | accept)),
-    .reset       (~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always @(posedge head_clk) begin
-    head_data <= skid_valid ? skid_data : issue_data;
+  always @(posedge clk) begin
+    if (head_free & (skid_valid | accept))
+      head_data <= skid_valid ? skid_data : issue_data;
   end
 
   // skid entry takes a word that arrives while the head is held
-  wire skid_clk;
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (accept & ~head_free),
-    .reset       (~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always @(posedge skid_clk) begin
-    skid_data <= issue_data;
+  always @(posedge clk) begin
+    if (accept & ~head_free)
+      skid_data <= issue_data;
   end
 
   assign empty = ~head_valid & ~skid_valid;

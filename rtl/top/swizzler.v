@@ -79,7 +79,6 @@ module swizzler (
   issue_intake u_issue_intake (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .issue_enable    (issue_enable),
     .issue_valid     (issue_valid),
     .issue_data      (issue_data[112:0]),
