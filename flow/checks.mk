@@ -25,8 +25,8 @@ xcheck-bad:
 	  checks/xcheck.sh $(CHECKS_OUT)/xcheck-bad/completion rtl/partition/slot_merge.v=tests/cases/slot_merge_no_completion_reset.sed
 
 # scan shift through every chain
-SCAN_PARTITION_DB ?= $(CHECKS_PARTITION)/layout/detail_place.odb
-SCAN_TOP_DB ?= $(CHECKS_TOP)/layout/detail_place.odb
+SCAN_PARTITION_DB ?= $(CHECKS_PARTITION)/final/final.odb
+SCAN_TOP_DB ?= $(CHECKS_TOP)/final/final.odb
 # a netlist given here is simulated in place of the database
 SCAN_PARTITION_NETLIST ?=
 SCAN_TOP_NETLIST ?=

@@ -50,8 +50,9 @@ step early-top signoff run signoff/swizzler.toml --early $BUILD/swizzler/synth/n
 wait $partition_job
 step partition-flow job_done $BUILD/ci_partition_flow
 step early-partition signoff run signoff/swizzler_partition.toml --early $BUILD/swizzler_partition/layout/detail_place.odb -j 8 --out $BUILD/signoff/ci-early-swizzler_partition
-step scan-sim-partition make scan-sim-partition
-step scan-sim-bad make scan-sim-bad
+placed=$BUILD/swizzler_partition/layout/detail_place.odb
+step scan-sim-partition make scan-sim-partition SCAN_PARTITION_DB=$placed
+step scan-sim-bad make scan-sim-bad SCAN_PARTITION_DB=$placed
 
 echo
 for name in "${failures[@]}"; do

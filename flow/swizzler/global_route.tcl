@@ -20,6 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
 detailed_placement
+pin_access
 global_route -congestion_report_file [report_path congestion_repair.rpt] -verbose
 check_placement -verbose
 global_connect

@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
 # nets under the router's markers are routed again too
 set in [open [report_path route_drc.rpt]]
 foreach {match name} [regexp -all -inline -line {^\s*srcs:.*net:(\S+)} [read $in]] {
-  set name [string map {\\ {}} $name]
   set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
   if {$net eq "NULL"} { error "no net $name from the route's markers" }
   dict set touched $name $net
 }
