@@ -21,7 +21,7 @@ VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.l
 	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
-	top-cts top-global-route top-detail-route top-final top-gds top-picture top-early top-force
+	top-cts top-global-route top-detail-route top-eco top-final top-gds top-picture top-early top-force
 
 # A stage runs again when the checksums of its inputs change, not their dates.
 # Each stamp is rewritten only when its content differs.
@@ -33,7 +33,7 @@ define top_stamp
 endef
 
 define top_stage
-@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(or $(4),$(TOP_THREADS)) SDC=$(TOP_SDC) \
+@cd $(CURDIR) && start=$$(date +%s) && NUM_CORES=$(or $(4),$(TOP_THREADS)) ROUTE_CORES=$(TOP_ROUTE_THREADS) SDC=$(TOP_SDC) \
   REPORTS=$(TOP_OUT)/reports IN=$(2) OUT=$(3) NETLIST=$(TOP_OUT)/synth/netlist.v \
   PARTITION_LEF=$(VIEWS_OUT)/swizzler_partition.lef PARTITION_LIB=$(VIEWS_OUT)/swizzler_partition_ss.lib \
   $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(1).log 2>&1 \
@@ -114,11 +114,21 @@ $(TOP_OUT)/detail_route.sum: $(TOP_OUT)/layout/global_route.odb top-force
 $(TOP_OUT)/layout/detail_route.odb: $(TOP_OUT)/detail_route.sum
 	$(call top_stage,detail_route,$(TOP_OUT)/layout/global_route.odb,$@,$(TOP_ROUTE_THREADS))
 
-$(TOP_OUT)/final.sum: $(TOP_OUT)/layout/detail_route.odb top-force
+$(TOP_OUT)/eco.sum: $(TOP_OUT)/layout/detail_route.odb top-force
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+
+$(TOP_OUT)/layout/eco.odb: $(TOP_OUT)/eco.sum
+	$(call top_stage,eco,$(TOP_OUT)/layout/detail_route.odb,$@)
+
+# TOP_ECO=0 takes the detailed route to the final stage as it is.
+TOP_ECO ?= 1
+TOP_ROUTED = $(TOP_OUT)/layout/$(if $(filter 1,$(TOP_ECO)),eco,detail_route).odb
+
+$(TOP_OUT)/final.sum: $(TOP_ROUTED) top-force
 	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
 
 $(TOP_OUT)/final/final.odb: $(TOP_OUT)/final.sum
-	$(call top_stage,final,$(TOP_OUT)/layout/detail_route.odb,$@)
+	$(call top_stage,final,$(TOP_ROUTED),$@)
 
 # The partition's GDS joins the stream once its flow has written one. Until then the
 # partition stays an empty cell, as the context SRAMs always do.
@@ -161,6 +171,7 @@ top-report: $(TOP_OUT)/reports/worst_paths.txt
 top-cts: $(TOP_OUT)/layout/cts.odb
 top-global-route: $(TOP_OUT)/layout/global_route.odb
 top-detail-route: $(TOP_OUT)/layout/detail_route.odb
+top-eco: $(TOP_OUT)/layout/eco.odb
 top-final: $(TOP_OUT)/final/final.odb
 top-gds: $(TOP_OUT)/final/final.gds
 top-picture: doc/images/swizzler.png

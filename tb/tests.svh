@@ -134,6 +134,12 @@
   endtask
 
   task automatic start_run();
+    // The reset synchronizers clear on the falling edge of their reset, so the run opens
+    // with an assertion edge ahead of the first clock edge, as at power-on. A reset held
+    // low from time zero left them at their random starting value.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     presetn = 1'b0;
     cycles(40);
