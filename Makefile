@@ -17,10 +17,12 @@ test:
 
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks
 # The partition's run must come first, since the top's levels check reads it.
-signoff: partition-handoff partition-picture top-gds
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: partition-handoff partition-picture top-gds top-picture
 	@status=0; \
-	$(SIGNOFF) run signoff/swizzler_partition.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/swizzler.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/swizzler_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/swizzler.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -162,7 +162,7 @@ $(PARTITION_VIEWS)/final.v: $(PARTITION_VIEWS)/handoff.sum
 PARTITION_PICTURE = doc/images/swizzler_partition.png
 $(PARTITION_PICTURE): $(PARTITION_OUT)/final/final.odb
 	@mkdir -p $(@D) && cd $(CURDIR) && QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ RESOLUTION=0.3 \
-	  $(OPENROAD) -no_init -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION_OUT)/logs/picture.log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(PARTITION_OUT)/logs/picture.log 2>&1 \
 	  || { tail -20 $(PARTITION_OUT)/logs/picture.log; exit 1; }
 
 partition-synth: $(PARTITION_OUT)/synth/netlist.v

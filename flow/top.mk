@@ -120,8 +120,9 @@ $(TOP_OUT)/eco.sum: $(TOP_OUT)/layout/detail_route.odb top-force
 $(TOP_OUT)/layout/eco.odb: $(TOP_OUT)/eco.sum
 	$(call top_stage,eco,$(TOP_OUT)/layout/detail_route.odb,$@)
 
-# TOP_ECO=0 takes the detailed route to the final stage as it is.
-TOP_ECO ?= 1
+# The ECO routes the whole top again, which costs as much as its detailed route, so the
+# detailed route goes to the final stage as it is unless TOP_ECO=1.
+TOP_ECO ?= 0
 TOP_ROUTED = $(TOP_OUT)/layout/$(if $(filter 1,$(TOP_ECO)),eco,detail_route).odb
 
 $(TOP_OUT)/final.sum: $(TOP_ROUTED) top-force
@@ -155,11 +156,12 @@ $(TOP_OUT)/final/final.gds: $(TOP_OUT)/gds.sum
 	  || { tail -40 $(TOP_OUT)/logs/gds.log; exit 1; }; \
 	  echo "klayout gds: $$(( $$(date +%s) - start )) s"
 
-# layout picture for the documents, routing layers only
-doc/images/swizzler.png: $(TOP_OUT)/final/final.gds $(TOP_FLOW)/picture.py
-	@mkdir -p $(@D)
-	klayout -zz -rd gds=$< -rd out=$@ -rd width=1200 -rd height=560 \
-	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(TOP_FLOW)/picture.py
+# layout picture for the documents, with the partitions as abstracts
+TOP_PICTURE = doc/images/swizzler.png
+$(TOP_PICTURE): $(TOP_OUT)/final/final.odb flow/common/picture.tcl
+	@mkdir -p $(@D) && cd $(CURDIR) && QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ RESOLUTION=0.5 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/picture.log; exit 1; }
 
 top-synth: $(TOP_OUT)/synth/netlist.v
 top-floorplan: $(TOP_OUT)/layout/floorplan.odb
@@ -174,7 +176,7 @@ top-detail-route: $(TOP_OUT)/layout/detail_route.odb
 top-eco: $(TOP_OUT)/layout/eco.odb
 top-final: $(TOP_OUT)/final/final.odb
 top-gds: $(TOP_OUT)/final/final.gds
-top-picture: doc/images/swizzler.png
+top-picture: $(TOP_PICTURE)
 
 top-early: $(TOP_OUT)/synth/netlist.v
 	signoff run signoff/swizzler.toml --early $< --out $(BUILD)/signoff/swizzler.early

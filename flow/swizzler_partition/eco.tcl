@@ -21,8 +21,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Cells that the repair adds, resizes or moves lose the wires on their nets,
-# and only those nets are routed again.
+# cells that the repair adds, resizes or moves
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -76,9 +75,18 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets given new guides"
 global_route -end_incremental -congestion_report_file [report_path congestion_eco.rpt]
 global_connect
+
+# The router takes up every net that has a guide, and routed over the old wires of the
+# untouched nets with 700,000 violations in its first pass. Every signal wire is removed,
+# and the whole block is routed again from its guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 
 set_thread_count $::env(ROUTE_CORES)
 detailed_route -output_drc [report_path eco_drc.rpt] \
