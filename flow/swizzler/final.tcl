@@ -9,6 +9,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The scan stage moved each partition chain's scan output behind its gate, and the net of
+# the chain's end kept the port's name, which a written netlist then joins to the port.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  $net rename [regsub {^([A-Za-z0-9_]+)} $name {\1_chain_end}]
+}
+
 set base [file rootname $::env(OUT)]
 save_stage $::env(OUT)
 write_def $base.def
