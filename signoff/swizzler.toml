@@ -28,6 +28,12 @@ lef = "build/swizzler_partition/views/swizzler_partition.lef"
 gds = "build/swizzler_partition/final/final.gds"
 lib = { slow = "build/swizzler_partition/views/swizzler_partition_ss.lib", typical = "build/swizzler_partition/views/swizzler_partition_tt.lib", fast = "build/swizzler_partition/views/swizzler_partition_ff.lib" }
 
+# Supply feed points on the M7 straps, about a bump pitch apart, as the top's final stage
+# writes them (flow/swizzler/final.tcl, reports/power_sources.toml).
+[power]
+sources.VDD = [["M7", 2.736, 28.231], ["M7", 2.736, 78.231], ["M7", 2.736, 128.231], ["M7", 2.736, 178.231], ["M7", 56.736, 28.231], ["M7", 56.736, 78.231], ["M7", 56.736, 128.231], ["M7", 56.736, 178.231], ["M7", 110.736, 28.231], ["M7", 110.736, 78.231], ["M7", 110.736, 128.231], ["M7", 110.736, 178.231], ["M7", 164.736, 28.231], ["M7", 164.736, 78.231], ["M7", 164.736, 128.231], ["M7", 164.736, 178.231], ["M7", 218.736, 28.231], ["M7", 218.736, 78.231], ["M7", 218.736, 128.231], ["M7", 218.736, 178.231], ["M7", 272.736, 28.231], ["M7", 272.736, 78.231], ["M7", 272.736, 128.231], ["M7", 272.736, 178.231], ["M7", 326.736, 28.231], ["M7", 326.736, 78.231], ["M7", 326.736, 128.231], ["M7", 326.736, 178.231], ["M7", 380.736, 28.231], ["M7", 380.736, 78.231], ["M7", 380.736, 128.231], ["M7", 380.736, 178.231], ["M7", 434.736, 28.231], ["M7", 434.736, 78.231], ["M7", 434.736, 128.231], ["M7", 434.736, 178.231], ["M7", 488.736, 28.231], ["M7", 488.736, 78.231], ["M7", 488.736, 128.231], ["M7", 488.736, 178.231]]
+sources.VSS = [["M7", 2.000, 28.231], ["M7", 2.000, 78.231], ["M7", 2.000, 128.231], ["M7", 2.000, 178.231], ["M7", 56.000, 28.231], ["M7", 56.000, 78.231], ["M7", 56.000, 128.231], ["M7", 56.000, 178.231], ["M7", 110.000, 28.231], ["M7", 110.000, 78.231], ["M7", 110.000, 128.231], ["M7", 110.000, 178.231], ["M7", 164.000, 28.231], ["M7", 164.000, 78.231], ["M7", 164.000, 128.231], ["M7", 164.000, 178.231], ["M7", 218.000, 28.231], ["M7", 218.000, 78.231], ["M7", 218.000, 128.231], ["M7", 218.000, 178.231], ["M7", 272.000, 28.231], ["M7", 272.000, 78.231], ["M7", 272.000, 128.231], ["M7", 272.000, 178.231], ["M7", 326.000, 28.231], ["M7", 326.000, 78.231], ["M7", 326.000, 128.231], ["M7", 326.000, 178.231], ["M7", 380.000, 28.231], ["M7", 380.000, 78.231], ["M7", 380.000, 128.231], ["M7", 380.000, 178.231], ["M7", 434.000, 28.231], ["M7", 434.000, 78.231], ["M7", 434.000, 128.231], ["M7", 434.000, 178.231], ["M7", 488.000, 28.231], ["M7", 488.000, 78.231], ["M7", 488.000, 128.231], ["M7", 488.000, 178.231]]
+
 # unused input bits
 [[allow]]
 what = "unread_input"
