@@ -16,6 +16,14 @@ global route runs pin access again.
 Results
 -------
 
+The top's testbench, coverage and mutants were run on the changed RTL
+before the rebuild (``signoff run signoff/swizzler.toml --only
+lock,design,bench,coverage,mutants -j 5``). All 16 bench items and the
+coverage passed, and the mutants caught 29 of 30 and 19 of 20 in control
+logic. The survivors were #20 (``ram_enable[3]`` of a slot SRAM stuck at
+1, which adds idle reads) and #98 (the inverted ``read_start`` condition
+of the INSPECT tag capture).
+
 Before the RTL change, a global route on the same views missed setup by
 134.3 ps at ``u_issue_intake.u_skid_gate.u_icg/ENA``. The enable follows
 ``issue_valid``, which arrives 400 ps after the mean clock, and the gate
