@@ -55,4 +55,19 @@ passes 1 to 9    9,096, 1,608, 1,215, 154, 113, 112, 105, 105, 95
 ================ ==========================================================
 
 The 95 left after the ninth pass lie on M4 (92) and M2/M3 (3): end of
-line, spacing, shorts and end-of-line keep-out.
+line, spacing, shorts and end-of-line keep-out. At the fifth pass, 100 of
+the 112 markers paired a west-edge signal pin on M4 (``issue_data``,
+``apb_prdata``, ``scan_in``, ``pclk`` and the gated scan outputs) with a
+VDD shape at x = 0.44 to 0.54 um, only about 0.06 um past the pins' ends
+at 0.384 um. The router cannot move either, so these need the west pins
+shortened or the first M5 strap's vias moved off the edge. None of the
+markers was on an ``rf_*`` net.
+
+The tenth pass worked in guide tiles. One tile in its first tenth ran for
+96 minutes on a single thread, and the pass ended with 78 violations. The
+eleventh pass, again in guide tiles, had not reached its first tenth after
+ten minutes. Meanwhile a second route of the same global route was started
+with the passes bounded at nine (``-droute_end_iter 8``) and 13 threads. A
+run of it bounded at ten, with 11 threads, had matched the first route's
+counts exactly through its first three passes, and was stopped. The flow
+now bounds the top's route at nine passes.
