@@ -76,9 +76,10 @@ Findings
      - serious
      - The ``clock_gate`` wrapper ORs the synchronized reset into the
        gate's enable.
-     - four-state reset simulation (``make xcheck``), which also fails
-       on the gate without the reset in its enable (``make xcheck-bad``),
-       and gate-level simulation from random starts in sign-off
+     - four-state reset simulation (``make xcheck``, run ``checks_1``),
+       which also fails on the gate without the reset in its enable
+       (``make xcheck-bad``), and gate-level simulation from random starts
+       in sign-off (``partition_signoff_2``)
    * - R7
      - With the partitions' south edges on the die's edge, their south
        pins have no open side inside the die, and the top owns only M7
@@ -88,8 +89,8 @@ Findings
      - The partitions stand 5 um above the die's south edge. Each top pin
        is placed by query directly below its partition pin, on the same
        layer and track, and joined to it by a straight stub.
-     - the top's detailed route (not yet run), the floorplan check
-       (``checks/floorplan_targets.tcl``)
+     - the top's detailed route (``top_route_3``, no marker on an
+       ``rf_*`` net), the floorplan check (``make floorplan-top``)
    * - R8
      - The partition had no pin to return beat credits, so each partition
        would stop after its first queue of beats. Pins are frozen before

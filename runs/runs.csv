@@ -8,3 +8,8 @@ top_route_1,swizzler,global_route,-79.2,-265.9,-20.5,0,not run,3078,top_route_1.
 top_route_1,swizzler,detail_route stopped in its third pass,not run,not run,not run,0,2131,3078,top_route_1.rst
 partition_route_2,swizzler_partition,final and GDS,3.8,0.0,2.6,0,2,not read,partition_route_2.rst
 top_route_2,swizzler,detail_route (pass 6 of 10),-79.2,-265.9,-20.5,0,97 (not finished),3078,top_route_2.rst
+partition_signoff_1,swizzler_partition,sign-off (final and GDS of partition_route_2),-29.7,-491.3,-4.2,0,2,4933,partition_signoff_1.rst
+partition_eco_1,swizzler_partition,ECO (stopped in routing),-29.7,-315.5,-4.2,not run,not run,not read,partition_eco_1.rst
+partition_signoff_2,swizzler_partition,sign-off (final and GDS of partition_route_2),-29.7,-491.3,-4.2,0,2,4933,partition_signoff_2.rst
+top_route_3,swizzler,global_route,-14.6,-167.8,-3.2,0,not run,not read,top_route_3.rst
+top_route_3,swizzler,detail_route (nine passes),not run,not run,not run,0,95,not read,top_route_3.rst
