@@ -131,12 +131,12 @@ $(TOP_OUT)/final.sum: $(TOP_ROUTED) top-force
 $(TOP_OUT)/final/final.odb: $(TOP_OUT)/final.sum
 	$(call top_stage,final,$(TOP_ROUTED),$@)
 
-# The partition's GDS joins the stream once its flow has written one. Until then the
-# partition stays an empty cell, as the context SRAMs always do.
+# The partition's GDS joins the stream once its flow has written one. The SRAMs, the
+# partition's own among them, have no layout and stay empty cells.
 TOP_PARTITION_GDS = $(BUILD)/swizzler_partition/final/final.gds
 TOP_GDS_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_220121a.gds \
 	$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds)) $(wildcard $(TOP_PARTITION_GDS))
-TOP_GDS_EMPTY = fakeregfile_64x64$(if $(wildcard $(TOP_PARTITION_GDS)),,|swizzler_partition)
+TOP_GDS_EMPTY = fakeregfile_64x64|fakeram7_64x256$(if $(wildcard $(TOP_PARTITION_GDS)),,|swizzler_partition)
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(VIEWS_OUT)/swizzler_partition.lef

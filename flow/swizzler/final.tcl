@@ -3,9 +3,16 @@ source $here/../common/setup.tcl
 source $here/settings.tcl
 
 set_thread_count $::env(NUM_CORES)
+read_libraries
+read_partition_timing
 read_db $::env(IN)
 
-filler_placement $fill_cells
+# a filler must match the implant of its neighbours, so every Vt of each fill cell is offered
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt $vt_tags { lappend fillers [regsub {_[A-Z]+$} $cell _$vt] }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
