@@ -33,10 +33,30 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# context SRAMs on the nearest leaf of the register tree
+# A leaf below a clock gate would stop the SRAM's clock with the gate's registers, so only
+# leaves that reach the clock port through buffers alone are taken.
+proc ungated_leaf {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { set input [$iterm getNet] }
+    }
+    if {$input eq "NULL"} { return 0 }
+    if {[llength [$input getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+
+# context SRAMs on the nearest ungated leaf of the register tree
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match clkbuf* [$inst getName]] || ![ungated_leaf $inst]} continue
   set net [[$inst findITerm Y] getNet]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
