@@ -96,7 +96,9 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.15
-set route_layers {M1 M7}
+# Signals start at M2 as in the partition. Routed on M1, they met the fill cells that the
+# final stage places over them (top_signoff_1).
+set route_layers {M2 M7}
 
 # finishing
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
