@@ -170,7 +170,8 @@ A second review found five further cases.
      - Sign-off's power check adds each hardened block's power from its
        own run at its instance by default. The top's IR run must be seen
        to carry it.
-     - the top's IR run (not yet run)
+     - the top's IR run (``top_signoff_1`` could not run it, because the
+       workload fails on that final netlist)
      - open until that run
    * - S5
      - The write order of two gathers to the same register was open.

@@ -13,3 +13,5 @@ partition_eco_1,swizzler_partition,ECO (stopped in routing),-29.7,-315.5,-4.2,no
 partition_signoff_2,swizzler_partition,sign-off (final and GDS of partition_route_2),-29.7,-491.3,-4.2,0,2,4933,partition_signoff_2.rst
 top_route_3,swizzler,global_route,-14.6,-167.8,-3.2,0,not run,not read,top_route_3.rst
 top_route_3,swizzler,detail_route (nine passes),not run,not run,not run,0,95,not read,top_route_3.rst
+top_signoff_1,swizzler,sign-off (final and GDS of top_route_3),-69.1,-174.2,-36.5,0,1394,not read,top_signoff_1.rst
+checks_1,both,flat timing and targets on the final databases,-141.2,not read,-90.6,0,not run,not read,checks_1.rst
