@@ -64,7 +64,9 @@ set west_layer M4
 
 # power grid
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 5.4 0.3}
+# The first M5 pair starts clear of the west pins, whose M4 shapes reach 0.384 um into the
+# die. At 0.3 um its M4 vias met them (top_signoff_1).
+set m5_strap {0.12 0.072 5.4 1.2}
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.192 10.8 2.0}
 set v6_cut_pitch {0.08 0.08}
