@@ -30,7 +30,16 @@ gatesim                 12 of 24 fail on the final netlist (the synthesized
 ir                      not run, since the workload fails on the final netlist
 routing                 1,394 markers, 1,299 of them on M1
 lvs                     15 shorts, and 372 nets joined through fill cells
+drc                     in 235 of 1,173 windows: 20 M1 markers and 90 M4 markers
+power                   not run, since the workload fails on the final netlist
+levels                  open: the partition's run ends in FAIL
+mutants, goals          pass
+record                  15 figures written to runs/signoff.csv
 ======================= =========================================================
+
+The verdict was SIGNOFF FAIL, with 17 checks passed. It failed gatesim,
+equiv, rtl, power, drc, lvs and electrical, and left routing, ir, slack,
+clocks and levels open. The run took 54 minutes with 12 jobs.
 
 Causes
 ------
