@@ -439,13 +439,16 @@ estimate's outline, and each grows by about 2 um with the final one.
 
 The SRAMs of texels 0 and 1 are stacked against the west edge with their
 pins facing east (MY). Those of texels 2 and 3 are stacked against the
-east edge with their pins facing west (R0). The two columns take
-2 x 46.8 = 93.6 um of the height, and leave a channel of
+east edge with their pins facing west (R0). The two SRAMs of a column
+stand 2.16 um apart, because the lowest output pin of the upper one lies
+48 nm from its edge, closer than M4's 72 nm spacing to the lower one's
+blockage. The two columns take 2 x 46.8 + 2.16 = 95.8 um of the height,
+and leave a channel of
 115 - 2 x 33.25 = 48.5 um between the pin rows. The channel holds the
 merge datapath beside each SRAM's pins, the drain control and the first
 level of the crossbar. A band of 22 um along the north edge holds the
 intake, the unpack stages and the slot state. The band below the SRAMs,
-172.5 - 22 - 93.6 = 57 um tall, holds the rest of the crossbar and the
+172.5 - 22 - 95.8 = 55 um tall, holds the rest of the crossbar and the
 output registers under their pins.
 
 The free area is 2,530 um2 in the north band, 4,540 um2 in the channel
@@ -560,6 +563,23 @@ are clocked within 30 ps of each other. The hand-off measures that latency
 as the mean clock arrival at the partition's registers behind its pin, at
 SS on the extracted wires and with no driver at the pin. The clock tree
 path that the Liberty model states is not used, because it is not the
+registers' mean.
+
+The partitions' latency is the largest fixed delay of the top's tree, so
+their ``clk`` pins do not join the tree builder's sinks. They hang on a
+trunk of their own near the clock port: a root buffer, one buffer for each
+pair of partitions and one beside each pin. The top's own tree, its clock
+gates and registers, is then delayed at its head until its registers'
+mean arrival meets the partitions' register latency. Every top register
+shares that delay, so common path pessimism removal takes its derate off
+the paths between them, where before each clock gate's branch carried a
+delay chain of its own. A register with no leaf of its subtree within
+50 um gets a clock buffer of its own beside it.
+
+Inside the partition, a leaf of the tree that lies more than 40 um from
+its branch buffer gets a copy of that buffer among its neighbours, fed
+from the branch buffer's input. A leaf 100 um from its branch saw 183 ps
+of slew on that wire, which put its port registers 50 ps behind the
 registers' mean.
 
 Flops and clock buffers are LVT. RVT is used where timing allows, to save

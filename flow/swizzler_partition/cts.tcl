@@ -25,6 +25,62 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+# far branches
+# The builder can hang a leaf 100 um from its branch buffer, whose fanout then sees
+# 180 ps of slew on that wire. A copy of the branch buffer is placed among such leaves
+# and fed from the branch buffer's own input, so the leaves keep their depth.
+set dbu [$block getDbUnitsPerMicron]
+set far_branch [expr {round($far_branch_distance * $dbu)}]
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set groups {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match clkbuf* [$load getName]]} continue
+    lassign [$load getLocation] lx ly
+    set dx [expr {$lx - $x}]
+    set dy [expr {$ly - $y}]
+    if {abs($dx) + abs($dy) <= $far_branch} continue
+    # one copy for each direction, so no copy sits between two far groups
+    if {abs($dy) >= abs($dx)} {
+      set direction [expr {$dy > 0 ? "north" : "south"}]
+    } else {
+      set direction [expr {$dx > 0 ? "east" : "west"}]
+    }
+    dict lappend groups $direction $iterm
+  }
+  dict for {direction far} $groups { lappend branches [list $inst $direction $far] }
+}
+
+foreach branch $branches {
+  lassign $branch inst direction far
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr sum_x $lx
+    incr sum_y $ly
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$direction]
+  set net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_$direction]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts "[$inst getName]: [llength $far] far loads to the $direction on [$copy getName]"
+}
+detailed_placement
+
 # A leaf qualifies when its buffers lead back to the clock port without a clock gate.
 proc ungated_leaf {net} {
   set driver [$net getFirstOutput]
@@ -54,7 +110,6 @@ if {![llength $leaves]} { error "no ungated leaf of the clock tree" }
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the same
 # branch as the nearest register leaf, so it is clocked with the flops around it.
-set dbu [$block getDbUnitsPerMicron]
 foreach pin $sram_clock_pins {
   set macro [$pin getInst]
   set box [$pin getBBox]

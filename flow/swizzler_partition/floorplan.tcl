@@ -61,7 +61,7 @@ dict for {texel inst} $macros {
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
-  set y [expr {$level eq "lower" ? $stack_bottom : $stack_bottom + $height}]
+  set y [expr {$level eq "lower" ? $stack_bottom : $stack_bottom + $height + $stack_gap}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 

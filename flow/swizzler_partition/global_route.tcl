@@ -26,7 +26,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routed estimate
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path congestion_repair_design.rpt]

@@ -2,10 +2,19 @@
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
+set far_branch_distance 40.0
 
 # timing repair, in ps
-set setup_margin 5
-set hold_margin 3
+# Sign-off on the extracted layout read setup 33 ps and hold 7 ps worse than the
+# global route's estimate. A hold margin of 12 ps asked for more than 6,900 buffers after
+# the tree, mostly at the intake's port and scan inputs, and stopped the repair.
+set setup_margin 35
+set hold_margin 6
+
+# One buffer drove 81 selects at 375 ps on the extracted layout, under the 320 ps limit on
+# the estimate, so the repair after global routing aims below the limit. A fanout limit split
+# 58 nets at 64, or 265 at 32, without regard to timing, and cost 240 ps or more.
+set slew_margin 15
 
 # routing
 # The detailed router finds far less room on M2 than the global route counts,

@@ -12,6 +12,11 @@ set core_inset {0.216 1.08 0.216 1.08}
 # The stack's origins are multiples of 0.048 um, so the pins sit on M4 tracks.
 set macro_halo 2.0
 set stack_bottom 51.072
+
+# Abutted, the upper SRAM's rd_out[0] sat 48 nm from the lower one's M4 blockage,
+# under the 72 nm that M4 asks, and no route could reach it clean. The gap keeps
+# both on the 0.048 um grid.
+set stack_gap 2.16
 set macro_places {
   0 {west upper MY}
   1 {west lower MY}
