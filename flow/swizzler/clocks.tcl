@@ -1,5 +1,5 @@
 # Mean clock arrival at a partition's registers behind its clock pin, as the partition's
-# hand-off measured it on its extracted wires. The view's own clock tree path understates it.
+# hand-off measured it on its extracted wires. The view's own clock tree path is not that mean.
 proc view_insertion_delay {} {
   set name $::env(PARTITION_CLOCK)
   if {![file exists $name]} { error "no partition clock latency in $name" }
@@ -21,8 +21,19 @@ proc arrival_summary {pins} {
     [expr {$sum / [llength $values]}] [lindex $values 0] [lindex $values end]]
 }
 
+# Clock arrival at a pin at SS, midway between early and late, as the top registers' mean is
+# taken. Late arrivals alone put 5% of derate on the top's whole tree but none on the
+# partition's latency from its view, which biases the balance by about 13 ps.
+proc slow_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} { error "$pin_name has no clk arrival at the slow corner" }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
 # Late clock arrival at each partition's registers (its pin plus the partition's latency)
-# against the top's registers of the spine bank above it and the top as a whole.
+# against the top's registers of the spine bank above it and the top as a whole, then the
+# boundary skew against the top registers' mean.
 proc report_clock_arrivals {file} {
   set insertion [view_insertion_delay]
   set out [open $file w]
@@ -45,121 +56,70 @@ proc report_clock_arrivals {file} {
     }
   }
   puts $out "top clk: [arrival_summary $registers]"
+  set mean [mean_clock_arrival clk slow]
+  puts $out [format "top registers' mean at SS, early and late: %.1f ps" $mean]
+  foreach pin [get_pins u_partition_*/clk] {
+    set arrival [slow_arrival [get_full_name $pin]]
+    puts $out [format "%s at SS, early and late: pin %6.1f ps, boundary skew %+.1f ps" [get_full_name $pin] $arrival \
+      [expr {$arrival + $insertion - $mean}]]
+  }
   close $out
   set in [open $file]
   puts [read $in]
   close $in
 }
 
-# Top flops one path away from a partition's pins, found by walking the netlist. The timer's
-# own fan-in search stops the session on the partition's model.
-proc boundary_flops {partition} {
-  set flops {}
-  set inst [[ord::get_db_block] findInst $partition]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
-    set forward [$iterm isOutputSignal]
-    set frontier [list $net]
-    set seen [dict create $net 1]
-    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
-      set next {}
-      foreach current $frontier {
-        foreach other [$current getITerms] {
-          if {[$other isOutputSignal] == $forward} continue
-          set cell [$other getInst]
-          if {[[$cell getMaster] isBlock]} continue
-          if {[$cell findITerm CLK] ne "NULL"} {
-            dict set flops [$cell getName] 1
-            continue
-          }
-          foreach pin [$cell getITerms] {
-            if {[$pin getSigType] ne "SIGNAL" || [$pin isOutputSignal] != $forward} continue
-            set pin_net [$pin getNet]
-            if {$pin_net eq "NULL" || [dict exists $seen $pin_net]} continue
-            dict set seen $pin_net 1
-            lappend next $pin_net
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return [dict keys $flops]
-}
-
-proc clock_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc top_register_mean {} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-    if {[string match u_partition_* [get_full_name $pin]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {!$count} { error "the top has no registers on clk" }
-  return [expr {$sum / $count}]
-}
-
-proc boundary_mean {partition} {
-  set sum 0.0
-  set count 0
-  foreach name [boundary_flops $partition] {
-    set sum [expr {$sum + [clock_arrival $name/CLK]}]
-    incr count
-  }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
-# Moves each partition's clock pin along its branch until the partition's registers (pin plus
-# the partition's register latency) are clocked within the tolerance of the top registers' mean,
-# from which both levels' port budgets count. Balanced to the top's flops beside it instead,
-# partition 0 sat 35 ps before that mean and its grant inputs missed setup by 33 ps at global
-# route (top_route_4). A late pin moves up to the input of its driving buffer, an early one gets
-# a buffer.
-proc balance_partition_clocks {tolerance buffer} {
+# The partitions' registers are the tree's longest fixed delay, so their pins hang near the clock
+# port and the top's own tree is delayed until its registers' mean, from which both levels' port
+# budgets count, meets the partitions' register latency. The delay goes in at the head
+# of the top's tree, one buffer at a time, where every top register shares it and common path
+# pessimism removal takes its derate off the paths between them. The partitions' trunk is mostly
+# wire and keeps more of its SS delay at FF than buffers side by side do, so while the gap is
+# wide each buffer stands $spacing from the last. The last steps use small buffers side by side.
+proc delay_top_clock {trunk tolerance wide_buffer buffer spacing} {
   set insertion [view_insertion_delay]
   set block [ord::get_db_block]
-  foreach index {0 1 2 3} {
-    set partition u_partition_$index
-    set iterm [[$block findInst $partition] findITerm clk]
-    for {set step 0} {$step < 6} {incr step} {
-      estimate_parasitics -placement
-      set target [top_register_mean]
-      set gap [expr {[clock_arrival $partition/clk] + $insertion - $target}]
-      puts [format "%s: registers %+.1f ps from the top registers' mean (%.1f ps), %.1f ps from the flops beside it" \
-        $partition $gap $target [expr {[clock_arrival $partition/clk] + $insertion - [boundary_mean $partition]}]]
-      if {abs($gap) <= $tolerance} break
-      set net [$iterm getNet]
-      if {$gap > 0} {
-        set driver ""
-        foreach other [$net getITerms] {
-          if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
-          puts "$partition: no buffer to step over"
-          break
-        }
-        set upper ""
-        foreach pin [$driver getITerms] {
-          if {[$pin isInputSignal]} { set upper [$pin getNet] }
-        }
-        $iterm disconnect
-        $iterm connect $upper
-      } else {
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins $partition/clk] -net_name ${partition}_clk_delay \
-          -buffer_name ${partition}_clk_delay
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm clk] getNet]
+  lassign [$trunk getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  for {set step 0} {$step < 24} {incr step} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set partitions 0.0
+    foreach index {0 1 2 3} {
+      set partitions [expr {$partitions + [slow_arrival u_partition_$index/clk] / 4}]
+    }
+    set gap [expr {$partitions + $insertion - $mean}]
+    puts [format "top registers' mean %.1f ps, partition registers' mean %.1f ps, %d delay buffers" $mean \
+      [expr {$partitions + $insertion}] $step]
+    if {$gap < -$tolerance} { error [format "the top's tree alone is %.1f ps later than the partitions' registers" [expr {-$gap}]] }
+    if {$gap <= $tolerance} return
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
     }
+    if {$gap > 3 * $tolerance} {
+      set cell $wide_buffer
+      set offset [expr {($step % 2 ? 0.5 : -0.5) * $spacing}]
+    } else {
+      set cell $buffer
+      set offset 0.0
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x + $offset}] $y] \
+      -buffer_name top_clock_delay_$step -net_name top_clock_delay_$step
   }
+  error "the top's tree is still early after $step delay buffers"
 }
 
 # A register far from its leaf buffer got a 114 ps clock slew at typical (top_signoff_1). Such a
 # register moves to the nearest leaf of the same subtree, which the tree clocks at the same
 # latency. A wire buffer added after the tree instead unbalanced it by 150 ps (top_route_4).
+# A register with no leaf of its subtree within the limit gets a buffer of its own beside it,
+# on the wire from its nearest leaf.
 proc move_far_sinks {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -172,6 +132,7 @@ proc move_far_sinks {limit} {
     dict lappend groups $group [list $inst $net]
   }
   set moved 0
+  set lone {}
   dict for {group group_leaves} $groups {
     foreach leaf $group_leaves {
       lassign $leaf driver net
@@ -179,24 +140,38 @@ proc move_far_sinks {limit} {
       set sinks {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
         lassign [[$iterm getInst] getLocation] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink} { lappend sinks $iterm }
       }
       foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] x y
-        set best [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $net]
+        set best [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $driver $net]
         foreach other $group_leaves {
-          lassign [[lindex $other 0] getLocation] other_x other_y
+          lassign $other other_driver other_net
+          lassign [$other_driver getLocation] other_x other_y
           set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-          if {$distance < [lindex $best 0]} { set best [list $distance [lindex $other 1]] }
+          if {$distance < [lindex $best 0]} { set best [list $distance $other_driver $other_net] }
         }
-        if {[lindex $best 1] eq $net} continue
+        lassign $best distance nearest nearest_net
+        if {$distance > $far_sink} { lappend lone [list $iterm $nearest $distance] }
+        if {$nearest_net eq $net} continue
         $iterm disconnect
-        $iterm connect [lindex $best 1]
+        $iterm connect $nearest_net
         incr moved
-        puts "[[$iterm getInst] getName] from [$net getName] to [[lindex $best 1] getName]"
+        puts "[[$iterm getInst] getName] from [$net getName] to [$nearest_net getName]"
       }
     }
   }
   puts "$moved far registers moved to a nearer leaf"
+
+  foreach entry $lone {
+    lassign $entry iterm leaf
+    set name [[$iterm getInst] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $name/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name far_sink_buffer -net_name far_sink_clock
+    puts "$name: a clock buffer of its own, [format %.1f [expr {[lindex $entry 2] / double($dbu)}]] um from [$leaf getName]"
+  }
 }

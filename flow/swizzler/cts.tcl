@@ -22,6 +22,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The partitions' clock pins leave the net as well. On the tree they set its latency by their
+# view's clock tree path, and the builder delays each clock gate's branch on its own to match.
+# They join a trunk of their own once the tree is built.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "swizzler_partition"} continue
+  set iterm [$inst findITerm clk]
+  dict set partition_clocks [$inst getName] $iterm
+  $iterm disconnect
+}
+if {[lsort [dict keys $partition_clocks]] ne {u_partition_0 u_partition_1 u_partition_2 u_partition_3}} {
+  error "expected partitions 0 to 3, found [dict keys $partition_clocks]"
+}
+
 # The clock gate wrapper names the RVT cell. On the tree it is swapped for its LVT twin, as the
 # clock buffers are, so that gated and free branches scale alike between corners.
 set lvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
@@ -99,17 +113,53 @@ dict for {name inst} $srams {
 
 move_far_sinks 50
 
+# partition clock trunk
+# A root buffer beside the port, and for each pair of partitions a buffer halfway, one between
+# the two pins and one beside each pin, so no pin is driven over the 64 um to its pair's buffer.
+proc drive_pins {cell iterms x y name} {
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
+  foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] findITerm A] }
+  }
+  error "no buffer drives $name"
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
+set halves {}
+foreach pair {{0 1} {2 3}} {
+  set name [join $pair _]
+  set leaves {}
+  set pair_x 0.0
+  foreach index $pair {
+    set iterm [dict get $partition_clocks u_partition_$index]
+    $iterm connect $port_net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "u_partition_$index has no clock pin shape" }
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    lappend leaves [drive_pins $partition_clock_buffer [list $iterm] $x [expr {$y + 2.0}] partition_clock_leaf_$index]
+    set pair_x [expr {$pair_x + $x / 2}]
+  }
+  set input [drive_pins $trunk_buffer $leaves $pair_x [expr {$y + 4.0}] partition_clock_pair_$name]
+  lappend halves [drive_pins $trunk_buffer [list $input] [expr {($pair_x + $port_x) / 2}] [expr {($y + $port_y) / 2}] \
+    partition_clock_half_$name]
+}
+set trunk [[drive_pins $trunk_buffer $halves $port_x $port_y partition_clock_root] getInst]
+
+detailed_placement
+set ::clock_tree_built 1
+delay_top_clock $trunk $top_clock_tolerance $trunk_buffer $cts_root_buffer $top_clock_spacing
 detailed_placement
 estimate_parasitics -placement
 
 # The SDC is read again with the tree built, so that port budgets count from the mean arrival.
-set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_clock_arrivals [report_path clock_arrivals_cts.txt]
-balance_partition_clocks 15.0 BUFx4_ASAP7_75t_L
-detailed_placement
-estimate_parasitics -placement
 
 # Scan hops between gated and free branches need many hold buffers, which the default cap stops.
 free_scan_ports

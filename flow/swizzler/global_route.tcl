@@ -19,7 +19,7 @@ report_worst_slack -min
 # setup slack went from -13.6 to -130.2 ps (top_route_4). Only the nets that the repair and
 # legalization touch are routed again.
 free_scan_ports
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
 hold_scan_ports

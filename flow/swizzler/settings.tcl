@@ -66,9 +66,13 @@ set west_layer M4
 set rail_pitch 0.54
 # The first M5 pair starts clear of the west pins, whose M4 shapes reach 0.384 um into the
 # die. At 0.3 um its M4 vias met them (top_signoff_1).
-set m5_strap {0.12 0.072 5.4 1.2}
-set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.192 10.8 2.0}
+set m5_strap {0.12 0.072 2.7 1.2}
+set m6_strap {0.544 0.096 2.7 0.513}
+# M7 pairs are 0.544 um wide, the widest the rules allow, so the grid gets its conductance from
+# their number. The pitch and offset come from the partitions' positions in pdn.tcl.
+set m7_strap {0.544 0.192}
+set m7_pairs_per_partition 48
+set context_m5_strap {0.12 0.072 0.54 0.3}
 set v6_cut_pitch {0.08 0.08}
 set supply_pin_layer M7
 
@@ -93,8 +97,15 @@ set top_routing_layer M7
 set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set trunk_buffer BUFx24_ASAP7_75t_L
+set partition_clock_buffer BUFx8_ASAP7_75t_L
+set top_clock_tolerance 12.0
+set top_clock_spacing 80.0
 set setup_margin 10
 set hold_margin 10
+# Fifteen spine data pins read 410 ps on the extracted layout, where the estimate stayed
+# under the 320 ps limit, so the repair after global routing aims below it.
+set slew_margin 20
 
 # routing
 set route_adjustment 0.15
