@@ -89,7 +89,10 @@ set scan_chains {
 # placement
 set place_density 0.60
 set signal_layers M2-M7
-set clock_layers M4-M5
+# Over the spine the grid takes 44% of M6 and more of M5 over the context SRAMs, and a clock
+# leaf held to M4 and M5 was detoured into 870 ps of wire delay at global route, so clocks
+# may climb to M7, which the grid leaves mostly free for signals.
+set clock_layers M4-M7
 set top_routing_layer M7
 
 # clock tree
@@ -100,7 +103,9 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set trunk_buffer BUFx24_ASAP7_75t_L
 set partition_clock_buffer BUFx8_ASAP7_75t_L
 set top_clock_tolerance 12.0
-set top_clock_spacing 80.0
+# Delay buffers 80 um apart took 95 to 135 ps each on the global route's wires, against about
+# 50 ps on the placement's estimate, so they stand 20 um apart.
+set top_clock_spacing 20.0
 set setup_margin 10
 set hold_margin 10
 # Fifteen spine data pins read 410 ps on the extracted layout, where the estimate stayed
