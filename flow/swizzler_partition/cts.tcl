@@ -108,8 +108,10 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { error "no ungated leaf of the clock tree" }
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the same
-# branch as the nearest register leaf, so it is clocked with the flops around it.
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the register
+# branch buffer nearest to it, so it is clocked with the flops around it. Chosen by the
+# nearest leaf instead, one SRAM hung 47 um from a far branch's copy and was clocked
+# 60 ps after the registers, and the hold buffers on its address cost 90 ps of setup.
 foreach pin $sram_clock_pins {
   set macro [$pin getInst]
   set box [$pin getBBox]
@@ -118,7 +120,8 @@ foreach pin $sram_clock_pins {
   set leaf ""
   set leaf_distance 0
   foreach net $leaves {
-    lassign [[[$net getFirstOutput] getInst] getLocation] bx by
+    set branch_driver [[[[[$net getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
+    lassign [[$branch_driver getInst] getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$leaf eq "" || $distance < $leaf_distance} {
       set leaf $net
@@ -145,8 +148,8 @@ foreach pin $sram_clock_pins {
   }
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s/clk on %s, beside %s %.1f um away" [$macro getName] $name [$leaf_buffer getName] \
-    [expr {$leaf_distance / double($dbu)}]]
+  puts [format "%s/clk on %s, %.1f um from the branch of %s" [$macro getName] $name \
+    [expr {$leaf_distance / double($dbu)}] [$leaf_buffer getName]]
 }
 detailed_placement
 
