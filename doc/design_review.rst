@@ -177,8 +177,9 @@ A second review found five further cases.
        to carry it.
      - the top's IR run (``top_signoff_2``), which counts each partition
        with the 34.83 mW of its own run (155.6 mW in the macros and
-       partitions of 167.7 mW). The drop is 13.3% against 2%, so the top's
-       grid is open.
+       partitions of 167.7 mW). The drop is 13.3% against 2%. A denser
+       grid with a bump row over the spine reads 1.63% in the same
+       analysis (``top_route_5``), and is not yet routed.
      - carried; the grid misses its limit
    * - S5
      - The write order of two gathers to the same register was open.

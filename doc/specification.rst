@@ -597,8 +597,24 @@ drop is an estimate. The four slot SRAMs of a partition draw 16 mW / 0.7 V
 = 23 mA.
 
 The top's IR check must carry the partitions' current. Sign-off adds each
-partition's power from its own run at its instance. Until the top's first
-IR run shows that current, this stays open (case S4 in *Design review*).
+partition's power from its own run at its instance (case S4 in *Design
+review*). The top's first IR run read 13.3%, because the spine had no
+feed of its own and drew its 28 mW, most of it around the context SRAMs,
+through single 0.544 um M7 straps from the row of feeds below it.
+
+The top's grid is therefore built as follows. M1 and M2 rails follow the
+rows. In the spine, M5 straps of 0.12 um and M6 straps of 0.544 um stand
+at a 2.7 um pitch, and each context SRAM gets M5 straps of its own at
+0.54 um over its M4 rails. M7 pairs of 0.544 um cross the whole die at
+the partition pitch divided by 48 (2.649 um), with one pair straddling
+each partition's center line, and join the partitions' M6 straps. The
+grid is fed from a bump array centered on the die, with rows 50 um apart
+(one of them over the spine) and columns a third of the partition pitch
+apart (42.4 um), so that each partition has a column on its center line.
+Each feed point sits where its net's M7 strap crosses an M6 strap or
+partition pin. Sign-off's analysis of the top's old layout with this grid
+read 1.63% on VDD and 1.66% on VSS. The grid takes 41% of M7, 44% of M6
+in the spine and 9% of M5 there.
 
 Port budgets
 ------------

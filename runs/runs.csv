@@ -21,3 +21,5 @@ top_route_4,swizzler,global_route (third attempt),-77.0,-550.7,-18.5,0,not run,n
 top_route_4,swizzler,detail_route (eight passes),not run,not run,not run,0,0,not read,top_route_4.rst
 top_signoff_2,swizzler,sign-off (final and GDS of top_route_4),-59.3,-260.8,-17.5,0,0,not read,top_signoff_2.rst
 checks_2,both,project checks on the final databases,-59.3,not read,-18.4,0,not run,not read,checks_2.rst
+top_route_5,swizzler,clock_tree (shared head delay),11.0,0.0,-12.8,not run,not run,not read,top_route_5.rst
+top_route_5,swizzler,global_route (repair reached +12.1 before the incremental route),-2729.7,-640614.3,-752.0,0,not run,not read,top_route_5.rst
