@@ -23,3 +23,6 @@ top_signoff_2,swizzler,sign-off (final and GDS of top_route_4),-59.3,-260.8,-17.
 checks_2,both,project checks on the final databases,-59.3,not read,-18.4,0,not run,not read,checks_2.rst
 top_route_5,swizzler,clock_tree (shared head delay),11.0,0.0,-12.8,not run,not run,not read,top_route_5.rst
 top_route_5,swizzler,global_route (repair reached +12.1 before the incremental route),-2729.7,-640614.3,-752.0,0,not run,not read,top_route_5.rst
+partition_route_3,swizzler_partition,global_route,-38.9,-420.7,1.3,0,not run,not read,partition_route_3.rst
+partition_route_3,swizzler_partition,detail_route (four passes),not run,not run,not run,0,0,not read,partition_route_3.rst
+partition_signoff_3,swizzler_partition,sign-off (final and GDS of partition_route_3),-37.6,-529.6,0.6,0,0,5159,partition_route_3.rst

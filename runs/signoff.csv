@@ -15,3 +15,18 @@ swizzler,setup_slack_ns,-0.059308
 swizzler,synth_cells,12904
 swizzler,timed_endpoints,29730
 swizzler,wire_length_um,329528
+swizzler_partition,bench_beats_per_cycle,1
+swizzler_partition,bench_return_to_write_cycles,11
+swizzler_partition,bench_single_partition_beats_per_cycle,0.7273
+swizzler_partition,cell_area_um2,5159.16
+swizzler_partition,core_area_um2,20218.4
+swizzler_partition,die_area_um2,20546.1
+swizzler_partition,excepted_endpoints,0
+swizzler_partition,exceptions,4
+swizzler_partition,hold_slack_ns,0.000585
+swizzler_partition,period_ns,0.893
+swizzler_partition,power_mw,35.2003
+swizzler_partition,setup_slack_ns,-0.03757
+swizzler_partition,synth_cells,29403
+swizzler_partition,timed_endpoints,25340
+swizzler_partition,wire_length_um,417634
