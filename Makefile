@@ -16,13 +16,29 @@ test:
 	flow/test.sh
 
 # every level from a clean checkout to GDS, then the whole sign-off and the own checks
-# The partition's run must come first, since the top's levels check reads it.
+# The partition's sign-off runs beside the top's flow (make -j2 signoff), and the top's after
+# it, since the top's levels check reads it. A sign-off that ends in FAIL stops nothing: each
+# writes its exit status, and the signoff target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: partition-handoff partition-picture top-gds top-picture
+PARTITION_SIGNOFF_THREADS ?= $(THREADS)
+.PHONY: signoff-partition signoff-top
+signoff-partition: partition-handoff partition-picture
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/swizzler_partition.status
+	@$(SIGNOFF) run signoff/swizzler_partition.toml -j $(PARTITION_SIGNOFF_THREADS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(BUILD)/signoff/swizzler_partition.status
+
+signoff-top: top-gds top-picture top-sources signoff-partition
+	@rm -f $(BUILD)/signoff/swizzler.status
+	@$(SIGNOFF) run signoff/swizzler.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
+	  echo $$? > $(BUILD)/signoff/swizzler.status
+
+signoff: signoff-top
 	@status=0; \
-	$(SIGNOFF) run signoff/swizzler_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/swizzler.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for level in swizzler_partition swizzler; do \
+	  test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -5,7 +5,7 @@ TOP_OUT = $(BUILD)/swizzler
 TOP_FLOW = flow/swizzler
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/partition/*.v))
 TOP_SDC = constraints/swizzler_func.sdc
-TOP_THREADS ?= 3
+TOP_THREADS ?= 8
 TOP_ROUTE_THREADS ?= 8
 
 # as for the partition: DFFHQx4 has no scan twin, and SLVT is left to timing repair
@@ -20,7 +20,7 @@ VIEWS_OUT = $(BUILD)/swizzler_partition/views
 VIEWS = $(VIEWS_OUT)/swizzler_partition.lef $(VIEWS_OUT)/swizzler_partition_ss.lib \
 	$(VIEWS_OUT)/swizzler_partition_tt.lib $(VIEWS_OUT)/swizzler_partition_ff.lib $(VIEWS_OUT)/swizzler_partition_clock.txt
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-detail top-report \
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-detail top-report top-sources top-sources-bad \
 	top-cts top-global-route top-detail-route top-eco top-final top-gds top-picture top-early top-force
 
 # A stage runs again when the checksums of its inputs change, not their dates.
@@ -126,7 +126,7 @@ TOP_ECO ?= 0
 TOP_ROUTED = $(TOP_OUT)/layout/$(if $(filter 1,$(TOP_ECO)),eco,detail_route).odb
 
 $(TOP_OUT)/final.sum: $(TOP_ROUTED) top-force
-	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS))
+	$(call top_stamp,$< $(TOP_FLOW)/final.tcl $(TOP_FLOW)/feeds.tcl $(TOP_SCRIPTS))
 
 $(TOP_OUT)/final/final.odb: $(TOP_OUT)/final.sum
 	$(call top_stage,final,$(TOP_ROUTED),$@)
@@ -177,6 +177,23 @@ top-eco: $(TOP_OUT)/layout/eco.odb
 top-final: $(TOP_OUT)/final/final.odb
 top-gds: $(TOP_OUT)/final/final.gds
 top-picture: $(TOP_PICTURE)
+
+# The feed points in the sign-off configuration must be those of the grid that the flow builds.
+TOP_SOURCES = $(TOP_OUT)/reports/power_sources_grid.toml
+$(TOP_SOURCES): $(TOP_OUT)/layout/pdn.odb $(TOP_FLOW)/sources.tcl $(TOP_FLOW)/feeds.tcl $(TOP_FLOW)/settings.tcl
+	@mkdir -p $(dir $@)
+	@cd $(CURDIR) && IN=$< OUT=$@ REPORTS=$(TOP_OUT)/reports $(OPENROAD) -no_init -no_splash -exit \
+	  $(TOP_FLOW)/sources.tcl > $(TOP_OUT)/logs/sources.log 2>&1 || { tail -20 $(TOP_OUT)/logs/sources.log; exit 1; }
+
+top-sources: $(TOP_SOURCES)
+	@checks/sources.py $(TOP_SOURCES) signoff/swizzler.toml
+
+# The case moves one VDD point of the configuration 90 um east.
+top-sources-bad: $(TOP_SOURCES)
+	@mkdir -p $(BUILD)/checks/sources-bad
+	@sed -f tests/cases/sources_point_moved.sed signoff/swizzler.toml > $(BUILD)/checks/sources-bad/swizzler.toml
+	@EXPECT="1 grid points missing" checks/expect_fail.sh sources $(BUILD)/checks/sources-bad/check.log \
+	  checks/sources.py $(TOP_SOURCES) $(BUILD)/checks/sources-bad/swizzler.toml
 
 top-early: $(TOP_OUT)/synth/netlist.v
 	signoff run signoff/swizzler.toml --early $< --out $(BUILD)/signoff/swizzler.early

@@ -28,11 +28,11 @@ lef = "build/swizzler_partition/views/swizzler_partition.lef"
 gds = "build/swizzler_partition/final/final.gds"
 lib = { slow = "build/swizzler_partition/views/swizzler_partition_ss.lib", typical = "build/swizzler_partition/views/swizzler_partition_tt.lib", fast = "build/swizzler_partition/views/swizzler_partition_ff.lib" }
 
-# Supply feed points on the M7 straps, about a bump pitch apart, as the top's final stage
-# writes them (flow/swizzler/final.tcl, reports/power_sources.toml).
+# Supply feed points on the M7 straps, where a bump array would land, as flow/swizzler/feeds.tcl
+# places them on the top's grid; make top-sources compares these lines with that grid.
 [power]
-sources.VDD = [["M7", 2.736, 28.231], ["M7", 2.736, 78.231], ["M7", 2.736, 128.231], ["M7", 2.736, 178.231], ["M7", 56.736, 28.231], ["M7", 56.736, 78.231], ["M7", 56.736, 128.231], ["M7", 56.736, 178.231], ["M7", 110.736, 28.231], ["M7", 110.736, 78.231], ["M7", 110.736, 128.231], ["M7", 110.736, 178.231], ["M7", 164.736, 28.231], ["M7", 164.736, 78.231], ["M7", 164.736, 128.231], ["M7", 164.736, 178.231], ["M7", 218.736, 28.231], ["M7", 218.736, 78.231], ["M7", 218.736, 128.231], ["M7", 218.736, 178.231], ["M7", 272.736, 28.231], ["M7", 272.736, 78.231], ["M7", 272.736, 128.231], ["M7", 272.736, 178.231], ["M7", 326.736, 28.231], ["M7", 326.736, 78.231], ["M7", 326.736, 128.231], ["M7", 326.736, 178.231], ["M7", 380.736, 28.231], ["M7", 380.736, 78.231], ["M7", 380.736, 128.231], ["M7", 380.736, 178.231], ["M7", 434.736, 28.231], ["M7", 434.736, 78.231], ["M7", 434.736, 128.231], ["M7", 434.736, 178.231], ["M7", 488.736, 28.231], ["M7", 488.736, 78.231], ["M7", 488.736, 128.231], ["M7", 488.736, 178.231]]
-sources.VSS = [["M7", 2.000, 28.231], ["M7", 2.000, 78.231], ["M7", 2.000, 128.231], ["M7", 2.000, 178.231], ["M7", 56.000, 28.231], ["M7", 56.000, 78.231], ["M7", 56.000, 128.231], ["M7", 56.000, 178.231], ["M7", 110.000, 28.231], ["M7", 110.000, 78.231], ["M7", 110.000, 128.231], ["M7", 110.000, 178.231], ["M7", 164.000, 28.231], ["M7", 164.000, 78.231], ["M7", 164.000, 128.231], ["M7", 164.000, 178.231], ["M7", 218.000, 28.231], ["M7", 218.000, 78.231], ["M7", 218.000, 128.231], ["M7", 218.000, 178.231], ["M7", 272.000, 28.231], ["M7", 272.000, 78.231], ["M7", 272.000, 128.231], ["M7", 272.000, 178.231], ["M7", 326.000, 28.231], ["M7", 326.000, 78.231], ["M7", 326.000, 128.231], ["M7", 326.000, 178.231], ["M7", 380.000, 28.231], ["M7", 380.000, 78.231], ["M7", 380.000, 128.231], ["M7", 380.000, 178.231], ["M7", 434.000, 28.231], ["M7", 434.000, 78.231], ["M7", 434.000, 128.231], ["M7", 434.000, 178.231], ["M7", 488.000, 28.231], ["M7", 488.000, 78.231], ["M7", 488.000, 128.231], ["M7", 488.000, 178.231]]
+sources.VDD = [["M7", 21.128, 12.417], ["M7", 21.128, 61.017], ["M7", 21.128, 115.017], ["M7", 21.128, 163.617], ["M7", 21.128, 212.293], ["M7", 63.512, 12.417], ["M7", 63.512, 61.017], ["M7", 63.512, 115.017], ["M7", 63.512, 163.617], ["M7", 63.512, 212.293], ["M7", 105.896, 12.417], ["M7", 105.896, 61.017], ["M7", 105.896, 115.017], ["M7", 105.896, 163.617], ["M7", 105.896, 212.293], ["M7", 148.280, 12.417], ["M7", 148.280, 61.017], ["M7", 148.280, 115.017], ["M7", 148.280, 163.617], ["M7", 148.280, 212.293], ["M7", 190.664, 12.417], ["M7", 190.664, 61.017], ["M7", 190.664, 115.017], ["M7", 190.664, 163.617], ["M7", 190.664, 212.293], ["M7", 233.048, 12.417], ["M7", 233.048, 61.017], ["M7", 233.048, 115.017], ["M7", 233.048, 163.617], ["M7", 233.048, 212.293], ["M7", 275.432, 12.417], ["M7", 275.432, 61.017], ["M7", 275.432, 115.017], ["M7", 275.432, 163.617], ["M7", 275.432, 212.293], ["M7", 317.816, 12.417], ["M7", 317.816, 61.017], ["M7", 317.816, 115.017], ["M7", 317.816, 163.617], ["M7", 317.816, 212.293], ["M7", 360.200, 12.417], ["M7", 360.200, 61.017], ["M7", 360.200, 115.017], ["M7", 360.200, 163.617], ["M7", 360.200, 212.293], ["M7", 402.584, 12.417], ["M7", 402.584, 61.017], ["M7", 402.584, 115.017], ["M7", 402.584, 163.617], ["M7", 402.584, 212.293], ["M7", 444.968, 12.417], ["M7", 444.968, 61.017], ["M7", 444.968, 115.017], ["M7", 444.968, 163.617], ["M7", 444.968, 212.293], ["M7", 487.352, 12.417], ["M7", 487.352, 61.017], ["M7", 487.352, 115.017], ["M7", 487.352, 163.617], ["M7", 487.352, 212.293]]
+sources.VSS = [["M7", 20.392, 12.033], ["M7", 20.392, 60.633], ["M7", 20.392, 114.633], ["M7", 20.392, 163.233], ["M7", 20.392, 211.653], ["M7", 62.776, 12.033], ["M7", 62.776, 60.633], ["M7", 62.776, 114.633], ["M7", 62.776, 163.233], ["M7", 62.776, 211.653], ["M7", 105.160, 12.033], ["M7", 105.160, 60.633], ["M7", 105.160, 114.633], ["M7", 105.160, 163.233], ["M7", 105.160, 211.653], ["M7", 147.544, 12.033], ["M7", 147.544, 60.633], ["M7", 147.544, 114.633], ["M7", 147.544, 163.233], ["M7", 147.544, 211.653], ["M7", 189.928, 12.033], ["M7", 189.928, 60.633], ["M7", 189.928, 114.633], ["M7", 189.928, 163.233], ["M7", 189.928, 211.653], ["M7", 232.312, 12.033], ["M7", 232.312, 60.633], ["M7", 232.312, 114.633], ["M7", 232.312, 163.233], ["M7", 232.312, 211.653], ["M7", 274.696, 12.033], ["M7", 274.696, 60.633], ["M7", 274.696, 114.633], ["M7", 274.696, 163.233], ["M7", 274.696, 211.653], ["M7", 317.080, 12.033], ["M7", 317.080, 60.633], ["M7", 317.080, 114.633], ["M7", 317.080, 163.233], ["M7", 317.080, 211.653], ["M7", 359.464, 12.033], ["M7", 359.464, 60.633], ["M7", 359.464, 114.633], ["M7", 359.464, 163.233], ["M7", 359.464, 211.653], ["M7", 401.848, 12.033], ["M7", 401.848, 60.633], ["M7", 401.848, 114.633], ["M7", 401.848, 163.233], ["M7", 401.848, 211.653], ["M7", 444.232, 12.033], ["M7", 444.232, 60.633], ["M7", 444.232, 114.633], ["M7", 444.232, 163.233], ["M7", 444.232, 211.653], ["M7", 486.616, 12.033], ["M7", 486.616, 60.633], ["M7", 486.616, 114.633], ["M7", 486.616, 163.233], ["M7", 486.616, 211.653]]
 
 # unused input bits
 [[allow]]

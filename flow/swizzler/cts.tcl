@@ -164,7 +164,7 @@ report_clock_arrivals [report_path clock_arrivals_cts.txt]
 # Scan hops between gated and free branches need many hold buffers, which the default cap stops.
 free_scan_ports
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+repair_hold $hold_margin
 hold_scan_ports
 detailed_placement
 optimize_mirroring

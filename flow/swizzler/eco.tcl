@@ -34,7 +34,7 @@ global_route -start_incremental
 free_scan_ports
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+repair_hold $hold_margin
 hold_scan_ports
 detailed_placement
 check_placement -verbose

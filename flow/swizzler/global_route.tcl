@@ -21,7 +21,7 @@ report_worst_slack -min
 free_scan_ports
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+repair_hold $hold_margin
 hold_scan_ports
 global_route -start_incremental
 move_far_sinks 50

@@ -108,6 +108,12 @@ set top_clock_tolerance 12.0
 set top_clock_spacing 20.0
 set setup_margin 10
 set hold_margin 10
+# The kit's delay cells (HB1xp67 to HB4xp67), which the *xp* pattern bars everywhere else,
+# serve hold repair alone. With BUFx2 only, the tree stage put 4,234 hold buffers into the
+# spine, most of them on scan hops between gated and free branches; with the delay cells it
+# took 2,088 on the same placement, and the global route after the repair kept its wires
+# (trial on top_route_5's placement).
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Fifteen spine data pins read 410 ps on the extracted layout, where the estimate stayed
 # under the 320 ps limit, so the repair after global routing aims below it.
 set slew_margin 20
@@ -140,6 +146,16 @@ proc free_scan_ports {} {
 
 proc hold_scan_ports {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+}
+
+proc repair_hold {margin} {
+  global hold_cells
+  set cells {}
+  foreach pattern $hold_cells { lappend cells {*}[get_lib_cells */$pattern] }
+  if {![llength $cells]} { error "no hold delay cells match $hold_cells" }
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 50 -verbose
+  set_dont_use $cells
 }
 
 # A tie cell drove 135 pins at 461 ps in top_signoff_1. Each pin gets one of its own beside it.
