@@ -90,9 +90,10 @@ flat_run = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PA
 flat-timing:
 	@$(flat_run) checks/flat_timing.sh $(CHECKS_OUT)/flat-timing
 
-# The case adds a hold uncertainty that no path can meet.
+# The case adds a hold uncertainty that no path can meet. Its failure must name a hold miss,
+# since a setup miss of the design itself would fail the check as well.
 flat-timing-bad:
-	@EXPECT="negative slack" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
+	@EXPECT="hold -" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
 	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-bad.log checks/flat_timing.sh $(CHECKS_OUT)/flat-timing-bad
 
 # floorplan and scan targets of the top
