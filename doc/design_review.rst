@@ -92,10 +92,10 @@ Findings
        is placed by query directly below its partition pin, on the same
        layer and track, and joined to it by a straight stub.
      - the top's detailed route (``top_route_3``, no marker on an
-       ``rf_*`` net; ``top_route_4``, no marker at all), the floorplan check
-       (``make floorplan-top``), and ``make port-stubs``, which finds each
-       stub joined to one partition pin with a buffer behind it
-       (``checks_2``)
+       ``rf_*`` net; ``top_route_4`` and ``top_route_6``, no marker at
+       all), the floorplan check (``make floorplan-top``), and ``make
+       port-stubs``, which finds each stub joined to one partition pin with
+       a buffer behind it (``checks_2``, ``checks_3``)
    * - R8
      - The partition had no pin to return beat credits, so each partition
        would stop after its first queue of beats. Pins are frozen before
@@ -177,10 +177,11 @@ A second review found five further cases.
        to carry it.
      - the top's IR run (``top_signoff_2``), which counts each partition
        with the 34.83 mW of its own run (155.6 mW in the macros and
-       partitions of 167.7 mW). The drop is 13.3% against 2%. A denser
-       grid with a bump row over the spine reads 1.63% in the same
-       analysis (``top_route_5``), and is not yet routed.
-     - carried; the grid misses its limit
+       partitions of 167.7 mW), read 13.3% against 2%. With a bump row
+       over the spine and denser spine straps, the top's IR run counts
+       each partition with 35.2 mW and reads 1.60% on VDD and 1.63% on
+       VSS (``top_signoff_4``).
+     - carried and met
    * - S5
      - The write order of two gathers to the same register was open.
      - minor

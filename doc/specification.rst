@@ -612,9 +612,13 @@ grid is fed from a bump array centered on the die, with rows 50 um apart
 (one of them over the spine) and columns a third of the partition pitch
 apart (42.4 um), so that each partition has a column on its center line.
 Each feed point sits where its net's M7 strap crosses an M6 strap or
-partition pin. Sign-off's analysis of the top's old layout with this grid
-read 1.63% on VDD and 1.66% on VSS. The grid takes 41% of M7, 44% of M6
-in the spine and 9% of M5 there.
+partition pin. The top's sign-off reads 1.60% on VDD and 1.63% on VSS
+with this grid (``top_signoff_4``). The grid takes 41% of M7, 44% of M6
+in the spine and 9% of M5 there. Over the context SRAMs, which block M1
+to M4, only M6 carries the spine's horizontal wires, so the spine has
+little routing to spare around them. The top's hold repair therefore may
+use the kit's delay cells (HB1xp67 to HB4xp67), which need about half as
+many cells as buffers for the same delay.
 
 Port budgets
 ------------

@@ -26,3 +26,10 @@ top_route_5,swizzler,global_route (repair reached +12.1 before the incremental r
 partition_route_3,swizzler_partition,global_route,-38.9,-420.7,1.3,0,not run,not read,partition_route_3.rst
 partition_route_3,swizzler_partition,detail_route (four passes),not run,not run,not run,0,0,not read,partition_route_3.rst
 partition_signoff_3,swizzler_partition,sign-off (final and GDS of partition_route_3),-37.6,-529.6,0.6,0,0,5159,partition_route_3.rst
+top_route_6,swizzler,clock_tree (delay cells for hold),4.5,0.0,3.2,not run,not run,not read,top_route_6.rst
+top_route_6,swizzler,global_route,-8.4,-35.9,0.7,0,not run,not read,top_route_6.rst
+top_route_6,swizzler,detail_route (eight passes),not run,not run,not run,0,0,not read,top_route_6.rst
+partition_signoff_4,swizzler_partition,sign-off (final and GDS of partition_route_3; make signoff),-37.6,-529.6,0.6,0,0,5159,signoff_1.rst
+top_signoff_3,swizzler,sign-off (final and GDS of top_route_6; make signoff),-15.8,-124.8,5.8,0,0,3008,signoff_1.rst
+checks_3,both,project checks on the final databases (make signoff),-59.4,not read,0.6,0,not run,not read,signoff_1.rst
+top_signoff_4,swizzler,sign-off (the same with the pending list brought up to date),-15.8,-124.8,5.8,0,0,3008,signoff_1.rst
