@@ -582,9 +582,18 @@ from the branch buffer's input. A leaf 100 um from its branch saw 183 ps
 of slew on that wire, which put its port registers 50 ps behind the
 registers' mean.
 
-Flops and clock buffers are LVT. RVT is used where timing allows, to save
-leakage, and SLVT only on critical paths, at most 32% of the cells of each
-level.
+After routing, the partition's ECO changes only threshold voltages and
+three clock sinks (run ``partition_eco_3``). Its clock gates and the delay
+buffers at the root of its register tree are SLVT: an RVT gate, clocked
+about 170 ps before the registers, asked 87 ps of setup of its enable. A
+port register clocked more than 38 ps after the mean gets its leaf buffer,
+or the branch above it, in SLVT, and a register more than 40 um from its
+clock buffer moves to the nearest buffer on the same net, when that one is
+at most half as far.
+
+Flops and clock buffers are LVT, but for the partition's SLVT clock
+buffers above. RVT is used where timing allows, to save leakage, and SLVT
+only on critical paths, at most 32% of the cells of each level.
 
 Static IR drop is at most 3% of the supply per rail. Because the drops of
 the two levels add, the limit is split into 1.0% inside a partition and

@@ -120,9 +120,8 @@ $(PARTITION_OUT)/eco.sum: $(PARTITION_OUT)/layout/detail_route.odb partition-for
 $(PARTITION_OUT)/layout/eco.odb: $(PARTITION_OUT)/eco.sum
 	$(call partition_stage,eco,$(PARTITION_OUT)/layout/detail_route.odb,$@)
 
-# The detailed route goes to the final stage as it is unless PARTITION_ECO=1, which takes
-# the ECO's database instead.
-PARTITION_ECO ?= 0
+# The ECO's database goes to the final stage; PARTITION_ECO=0 takes the detailed route as it is.
+PARTITION_ECO ?= 1
 PARTITION_ROUTED = $(PARTITION_OUT)/layout/$(if $(filter 1,$(PARTITION_ECO)),eco,detail_route).odb
 
 $(PARTITION_OUT)/final.sum: $(PARTITION_ROUTED) partition-force

@@ -33,3 +33,6 @@ partition_signoff_4,swizzler_partition,sign-off (final and GDS of partition_rout
 top_signoff_3,swizzler,sign-off (final and GDS of top_route_6; make signoff),-15.8,-124.8,5.8,0,0,3008,signoff_1.rst
 checks_3,both,project checks on the final databases (make signoff),-59.4,not read,0.6,0,not run,not read,signoff_1.rst
 top_signoff_4,swizzler,sign-off (the same with the pending list brought up to date),-15.8,-124.8,5.8,0,0,3008,signoff_1.rst
+partition_eco_3,swizzler_partition,eco (threshold voltages and three clock sinks on partition_route_3),7.7,0.0,0.2,not run,0,not read,partition_eco_3.rst
+partition_signoff_5,swizzler_partition,sign-off (final and GDS of partition_eco_3; make signoff),7.7,0.0,0.2,0,0,5159,partition_eco_3.rst
+partition_signoff_6,swizzler_partition,sign-off (the same with the pending list brought up to date),7.7,0.0,0.2,0,0,5159,partition_eco_3.rst

@@ -23,10 +23,10 @@ swizzler_partition,core_area_um2,20218.4
 swizzler_partition,die_area_um2,20546.1
 swizzler_partition,excepted_endpoints,0
 swizzler_partition,exceptions,4
-swizzler_partition,hold_slack_ns,0.000585
+swizzler_partition,hold_slack_ns,0.000236
 swizzler_partition,period_ns,0.893
-swizzler_partition,power_mw,35.2003
-swizzler_partition,setup_slack_ns,-0.03757
+swizzler_partition,power_mw,35.278
+swizzler_partition,setup_slack_ns,0.007686
 swizzler_partition,synth_cells,29403
 swizzler_partition,timed_endpoints,25340
-swizzler_partition,wire_length_um,417634
+swizzler_partition,wire_length_um,417477

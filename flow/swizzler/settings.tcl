@@ -115,8 +115,11 @@ set hold_margin 10
 # (trial on top_route_5's placement).
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Fifteen spine data pins read 410 ps on the extracted layout, where the estimate stayed
-# under the 320 ps limit, so the repair after global routing aims below it.
-set slew_margin 20
+# under the 320 ps limit, so the repair after global routing aims below it. Aiming at 256 ps
+# (20%) left five at up to 360.5 ps (top_signoff_4), each at the end of a 120 um wire from a
+# placement buffer beside the other spine copy's register: 1.41 times the aim at most, so
+# the repair aims at 224 ps.
+set slew_margin 30
 
 # routing
 set route_adjustment 0.15

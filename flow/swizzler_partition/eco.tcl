@@ -5,6 +5,9 @@ source $here/../common/extraction.tcl
 source $here/settings.tcl
 source $here/route_settings.tcl
 
+# setup margin of the threshold voltage repair, in ps
+set eco_setup_margin 5
+
 # Each step runs in a session of its own, started by this script without ECO_STEP, so that
 # no session holds the design while the router runs.
 set scratch [file join [file dirname $::env(OUT)] eco]
@@ -20,26 +23,120 @@ if {![info exists ::env(ECO_STEP)]} {
   }
   file mkdir $scratch
   run_step extract ECO_DB $::env(IN) ECO_SPEF $scratch/before.spef
-  run_step repair
+  run_step setup
+  run_step legalize
   run_step route
   run_step splice
   run_step extract ECO_DB $::env(OUT) ECO_SPEF $scratch/after.spef
-  run_step report
+  run_step report ECO_CORNER slow
+  run_step report ECO_CORNER typical
+  run_step report ECO_CORNER fast
   exit
 }
 
-# timing on the router's wires
-# Extraction reorders every wire and drops the router's patches, so it runs apart from the
-# steps that save a database. A session of two corners annotates only one of them, and the
-# timer ignores the extractor's own parasitics, so each corner reads the written SPEF.
-proc report_routed_timing {spef} {
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+# One corner a session, its SPEF read before the constraints, as sign-off times the layout.
+# The input and output delays count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read: read before the SPEF, it picked a register 12 ps early at the
+# slow corner, and setup read -24.8 ps where sign-off read -37.6. With both corners in one
+# session, hold read -8.0 ps where sign-off read +0.6.
+# Swapping a cell's master calls the global router's callbacks, which crashed (signal 11)
+# without a global route in the session, so each session routes globally first. The SPEF
+# then replaces that estimate on every routed net.
+proc open_routed {db spef corner} {
+  global platform_dir dont_use signal_layers clock_layers clock_wire_layer route_adjustments
+  set_thread_count $::env(NUM_CORES)
+  read_corner_libraries [list $corner]
+  read_db $db
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+  read_spef -corner $corner $spef
+  read_constraints $::env(SDC)
+  set_dont_use $dont_use
+}
+
+proc report_routed_timing {side} {
+  report_worst_slack -$side -digits 2
+  report_tns -digits 1
+  report_checks -path_delay $side -format end -group_path_count 40 -slack_max 0 -digits 2
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# an instance's master, place and orientation; the threshold voltage is left out, since its
+# twins share outline and pins and need no new wiring
+proc footprint {inst} {
+  set box [$inst getBBox]
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} master
+  return [list $master [$box xMin] [$box yMin] [$inst getOrient]]
+}
+
+# a net's pins, sorted
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+
+# A cell swapped for its twin of another threshold voltage keeps its outline and its pins,
+# so the wiring and its SPEF stay valid.
+proc swap_vt {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(R|L|SL)$} $master "_$vt" twin] || $twin eq $master} { return 0 }
+  set twin [[ord::get_db] findMaster $twin]
+  if {$twin eq "NULL"} { return 0 }
+  $inst swapMaster $twin
+  return 1
+}
+
+# {offset register}: the registers in the fan-out of a data input or the fan-in of an output
+# whose clock arrives more than aim ps after the mean, by the measure of the SDC's helper.
+# The clock and the scan controls, which both modes hold by case analysis, are left out.
+proc late_port_registers {aim} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [lindex [dict values $means] 0]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk" && ![string match scan_* [get_full_name $port]]} { lappend inputs $port }
+  }
+  set fed {}
+  foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![get_property $end is_port]} { dict set fed [get_full_name [get_cells -of_objects $end]] 1 }
+  }
+  set late {}
+  dict for {pin corners} $pins {
+    set offset [expr {([lindex [dict values $corners] 0] - $mean) * 1e12}]
+    if {$offset <= $aim} continue
+    set register [$pin instance]
+    set port [dict exists $fed [get_full_name $register]]
+    if {!$port} {
+      set outputs [get_pins -of_objects $register -filter "direction == output"]
+      foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $end is_port]} { set port 1; break }
+      }
+    }
+    if {$port} { lappend late [list $offset [sta::sta_to_db_inst $register]] }
+  }
+  return $late
+}
+
+# the clock pins with the most slew, in ps
+proc report_clock_slew {count} {
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend slews [list [expr {[get_property $pin slew_max] * 1.0}] [get_full_name $pin]]
+  }
+  foreach slew [lrange [lsort -real -decreasing -index 0 $slews] 0 [expr {$count - 1}]] {
+    puts [format "eco: clock slew %.1f ps at %s" {*}$slew]
+  }
+}
+
+set ::clock_tree_built 1
 switch $::env(ECO_STEP) {
   extract {
     read_db $::env(ECO_DB)
@@ -49,40 +146,160 @@ switch $::env(ECO_STEP) {
     write_spef $::env(ECO_SPEF)
   }
 
-  repair {
-    set ::clock_tree_built 1
-    open_stage $::env(IN) {slow fast}
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_wire_rc -clock -layer $clock_wire_layer
-    report_routed_timing $scratch/before.spef
-
-    # cells that the repair adds, resizes or moves
+  setup {
+    open_routed $::env(IN) $scratch/before.spef slow
     set block [ord::get_db_block]
-    proc footprint {inst} {
-      set box [$inst getBBox]
-      return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+    report_routed_timing max
+
+    # the routed design, for the legalization step to compare against
+    set out [open $scratch/before.txt w]
+    foreach inst [$block getInsts] { puts $out [list inst [$inst getName] [footprint $inst]] }
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { puts $out [list net [$net getName] [connections $net]] }
     }
-    set before {}
+    close $out
+
+    # threshold voltages, by swap_vt, so that the timing below stays that of sign-off
+    # The worst setup paths ran from rst_n into clock gate enables (-37.6 ps at SS): the tree
+    # clocks the gates about 170 ps before the registers, and a gate asked 87 ps of setup of
+    # an enable with 171 ps of slew. The gates go to SLVT, which asks less setup and passes
+    # the clock sooner. So that the free registers keep their place beside the gated ones,
+    # the delay buffers at the root of the register tree go to SLVT as well. Both move the
+    # mean clock arrival, from which the ports' budgets count, about 20 ps earlier.
+    set count 0
     foreach inst [$block getInsts] {
-      dict set before [$inst getName] [footprint $inst]
+      if {[string match ICG* [[$inst getMaster] getName]] || [string match delaybuf_* [$inst getName]]} {
+        incr count [swap_vt $inst SL]
+      }
+    }
+    puts "eco: $count clock gates and root delay buffers in SLVT"
+    report_routed_timing max
+
+    # port registers clocked late
+    # A port register clocked more than port_skew_aim after the mean at SS gets its leaf
+    # buffer in SLVT, or the branch buffer above once the leaf is, in up to three rounds;
+    # sign-off allows 44.65 ps. The registers behind the far copy at y = 51 um read 57 ps.
+    set port_skew_aim 38.0
+    for {set round 0} {$round < 3} {incr round} {
+      set swapped {}
+      foreach late [late_port_registers $port_skew_aim] {
+        lassign $late offset register
+        set net [[$register findITerm CLK] getNet]
+        for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} break
+          set buffer [$driver getInst]
+          if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
+          if {[dict exists $swapped [$buffer getName]]} break
+          if {[swap_vt $buffer SL]} {
+            dict set swapped [$buffer getName] 1
+            puts [format "eco: %s clocked %.1f ps after the mean, %s in SLVT" [$register getName] $offset [$buffer getName]]
+            break
+          }
+          set net [[$buffer findITerm A] getNet]
+        }
+      }
+      if {![dict size $swapped]} break
     }
 
-    # Flat timing reads a block's hold a few ps worse than the block alone, so hold is
-    # repaired to 5 ps, which takes about 680 buffers. A wider margin moved thousands of
-    # cells under their wires in legalization, and the route did not recover.
-    set eco_setup_margin 5
-    set eco_hold_margin 5
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    # setup on the extracted layout
+    # The cells of each path under eco_setup_margin at SS, registers, clock gates and the
+    # SRAMs aside, go to SLVT, until no path has a cell left to swap.
+    for {set round 0} {$round < 10} {incr round} {
+      set swapped 0
+      foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $eco_setup_margin] {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} continue
+          incr swapped [swap_vt $inst SL]
+        }
+      }
+      puts "eco: setup round $round, $swapped cells in SLVT"
+      if {!$swapped} break
+    }
+    report_routed_timing max
+
+    # far clock sinks
+    # A register more than far_branch_distance from its clock buffer moves to the buffer
+    # nearest to it among that buffer's siblings (buffers on the same net), when that one is
+    # at most half as far, so it keeps its depth. u_drain_control.first_reg[6] hung 52 um from
+    # its buffer and saw 67.5 ps of clock slew at TT, over the 60 ps that sign-off allows.
+    # This changes clock nets, whose parasitics this session could not estimate again
+    # (EST-0104), so it comes last, and the routed result is timed afresh.
+    set dbu [$block getDbUnitsPerMicron]
+    set far [expr {round($far_branch_distance * $dbu)}]
+    proc distance {a b} {
+      lassign [$a getLocation] ax ay
+      lassign [$b getLocation] bx by
+      return [expr {abs($ax - $bx) + abs($ay - $by)}]
+    }
+    set moves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver [$driver getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set siblings {}
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver || ![$iterm isInputSignal]} continue
+        if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_u_slot_ram* [$inst getName]]} continue
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        lappend siblings $inst
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {![regexp {^(SDF|DFF)} $master]} continue
+        set now [distance $driver $load]
+        if {$now <= $far} continue
+        set best ""
+        foreach sibling $siblings {
+          set d [distance $sibling $load]
+          if {$best eq "" || $d < $best_distance} {
+            set best $sibling
+            set best_distance $d
+          }
+        }
+        if {$best eq "" || 2 * $best_distance > $now} continue
+        lappend moves [list $iterm [[$best findITerm Y] getNet]]
+        puts [format "eco: clock load %s moves from %s (%.1f um) to %s (%.1f um)" [$load getName] \
+          [$driver getName] [expr {double($now) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+      }
+    }
+    foreach move $moves {
+      lassign $move iterm net
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: [llength $moves] clock loads moved"
+
+    save_stage $scratch/setup.odb
+  }
+
+  legalize {
+    read_db $scratch/setup.odb
+    set block [ord::get_db_block]
+    set before {}
+    set nets_before {}
+    set in [open $scratch/before.txt]
+    while {[gets $in line] >= 0} {
+      lassign $line kind name value
+      if {$kind eq "inst"} { dict set before $name $value } else { dict set nets_before $name $value }
+    }
+    close $in
 
     # only new and resized cells are legalized
     set locked {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-      if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+      if {[lindex [dict get $before $name] 0] ne [lindex [footprint $inst] 0]} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -90,7 +307,15 @@ switch $::env(ECO_STEP) {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
+    # every net whose pins changed, and the nets of new, resized or moved cells
     set touched {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set name [$net getName]
+      if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]} {
+        dict set touched $name $net
+      }
+    }
     set added 0
     set changed 0
     foreach inst [$block getInsts] {
@@ -180,7 +405,14 @@ switch $::env(ECO_STEP) {
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "eco: $added cells added, $changed changed, [dict size $touched] nets routed again"
-    global_route -end_incremental -congestion_report_file [report_path congestion_eco.rpt]
+
+    # Guides for the changed nets come from a global route of the whole design, which the
+    # route step reads for those nets only.
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file [report_path congestion_eco.rpt]
     global_connect
 
     # design, guides and net list for the route
@@ -409,8 +641,13 @@ switch $::env(ECO_STEP) {
   }
 
   report {
-    set ::clock_tree_built 1
-    open_stage $::env(OUT) {slow fast}
-    report_routed_timing $scratch/after.spef
+    set corner $::env(ECO_CORNER)
+    open_routed $::env(OUT) $scratch/after.spef $corner
+    report_routed_timing max
+    report_routed_timing min
+    report_clock_slew 3
+    foreach late [lsort -real -decreasing -index 0 [late_port_registers 40.0]] {
+      puts [format "eco: port register %s clocked %.1f ps after the mean" [[lindex $late 1] getName] [lindex $late 0]]
+    }
   }
 }
