@@ -120,9 +120,8 @@ $(TOP_OUT)/eco.sum: $(TOP_OUT)/layout/detail_route.odb top-force
 $(TOP_OUT)/layout/eco.odb: $(TOP_OUT)/eco.sum
 	$(call top_stage,eco,$(TOP_OUT)/layout/detail_route.odb,$@)
 
-# The ECO routes the whole top again, which costs as much as its detailed route, so the
-# detailed route goes to the final stage as it is unless TOP_ECO=1.
-TOP_ECO ?= 0
+# The ECO's database goes to the final stage; TOP_ECO=0 takes the detailed route as it is.
+TOP_ECO ?= 1
 TOP_ROUTED = $(TOP_OUT)/layout/$(if $(filter 1,$(TOP_ECO)),eco,detail_route).odb
 
 $(TOP_OUT)/final.sum: $(TOP_ROUTED) top-force

@@ -147,9 +147,12 @@ router markers, drc          0, pass                    0, pass
 Not checked
 -----------
 
-The SLVT share after the ECO was not read here; the project's targets
-check reads it on the final database. Hold at FF is +0.2 ps, and flat
-timing, which the project's own checks run across both levels, reads a
-block's hold a few picoseconds worse than the block alone; it was not run
-on this database in this record. The flow's stages before the ECO still
-read the SDC before any parasitics.
+The SLVT share after the ECO, 7.0% of the partition's cells, and flat
+timing across both levels were read later, in ``checks_4`` (record
+``top_route_7``). Flat timing misses on ``rf_grant_bank`` paths into the
+partitions: the ECO put 17 hold buffers in SLVT, among them the three
+behind ``rf_grant_bank[2]``, which left the partition's hold at +0.2 ps
+and shortened its view's hold arc, and the top then misses hold at FF on
+two of those stubs (``top_signoff_6``). A setup repair that leaves hold
+buffers at their threshold voltage was not tried. The flow's stages
+before the ECO still read the SDC before any parasitics.

@@ -1,89 +1,155 @@
-set here [file dirname [file normalize [info script]]]
+set eco_script [file normalize [info script]]
+set here [file dirname $eco_script]
 source $here/../common/setup.tcl
 source $here/../common/extraction.tcl
 source $here/clocks.tcl
 source $here/settings.tcl
 
-set ::clock_tree_built 1
-open_corner_stage $::env(IN)
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
-
-# timing on the router's wires
-# Extraction in a session of two corners annotates only one of them, so the parasitics go
-# through a SPEF that each corner reads.
-set_kit_via_resistances
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file join [file dirname $::env(OUT)] eco_extracted.spef]
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
-# cells that the repair adds, resizes or moves
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# The top's ECO swaps cells for their twins of another threshold voltage, which keep their
+# outline and pins: the wiring stays as routed, and the extracted SPEF stays valid, so the
+# timing below is that of sign-off. Each step runs in a session of one corner.
+set scratch [file join [file dirname $::env(OUT)] eco]
+if {![info exists ::env(ECO_STEP)]} {
+  proc run_step {step args} {
+    set start [clock seconds]
+    set ::env(ECO_STEP) $step
+    foreach {key value} $args { set ::env($key) $value }
+    exec openroad -no_init -no_splash -exit $::eco_script >@ stdout 2>@ stderr
+    foreach {key value} $args { unset ::env($key) }
+    unset ::env(ECO_STEP)
+    puts "eco: step $step [expr {[clock seconds] - $start}] s"
+  }
+  file mkdir $scratch
+  run_step extract
+  run_step hold ECO_CORNER slow ECO_DB $::env(IN) ECO_OUT $scratch/hold_slow.odb
+  run_step hold ECO_CORNER fast ECO_DB $scratch/hold_slow.odb ECO_OUT $scratch/hold.odb
+  run_step setup ECO_DB $scratch/hold.odb
+  foreach corner {slow typical fast} { run_step report ECO_CORNER $corner }
+  exit
 }
 
-global_route -start_incremental
-free_scan_ports
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_hold $hold_margin
-hold_scan_ports
-detailed_placement
-check_placement -verbose
+# hold margin and setup margin of the swaps, in ps
+set eco_hold_margin 2
+set eco_setup_margin 5
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# The SPEF is read before the SDC: the SDC counts the ports' budgets from the register
+# nearest the mean clock arrival, which it picks when it is read, and sign-off picks it on
+# the extracted layout. Swapping a master calls the global router's callbacks, which crashed
+# without a global route in the session (in the partition's ECO), so one is run first.
+proc open_routed {db spef corner} {
+  global platform_dir vt_tags macro_masters dont_use signal_layers clock_layers clock_wire_layer
+  set_thread_count $::env(NUM_CORES)
+  define_corners $corner
+  source $platform_dir/liberty_suppressions.tcl
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*] {
+        if {![string match *_250407.* $file]} { read_liberty $file }
+      }
+    }
+  }
+  foreach master $macro_masters { read_liberty $platform_dir/lib/NLDM/$master.lib }
+  read_liberty [string map [list _ss.lib _[string tolower $tag].lib] $::env(PARTITION_LIB)]
+  read_db $db
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route
+  estimate_parasitics -global_routing
+  read_spef $spef
+  read_constraints $::env(SDC)
+  set_dont_use $dont_use
+}
+
+proc report_routed_timing {} {
+  foreach side {max min} {
+    report_worst_slack -$side -digits 2
+    report_tns -digits 1
+    report_checks -path_delay $side -format end -group_path_count 20 -slack_max 0 -digits 2
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc swap_vt {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(R|L|SL)$} $master "_$vt" twin] || $twin eq $master} { return 0 }
+  set twin [[ord::get_db] findMaster $twin]
+  if {$twin eq "NULL"} { return 0 }
+  $inst swapMaster $twin
+  puts "eco: [$inst getName] $master to [$twin getName]"
+  return 1
+}
+
+set ::clock_tree_built 1
+switch $::env(ECO_STEP) {
+  extract {
+    read_db $::env(IN)
+    set_kit_via_resistances
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $scratch/routed.spef
+  }
+
+  hold {
+    # Sign-off's hold misses were scan hops with no cell between two spine registers, the
+    # launching one on a clock buffer of its own, worst at SS (-10.5 ps, top_signoff_5).
+    # The register that launches a path under the margin, and a clock buffer that clocks it
+    # alone, go one threshold voltage slower, which delays the launch. Run at SS, then at FF.
+    open_routed $::env(ECO_DB) $scratch/routed.spef $::env(ECO_CORNER)
+    report_routed_timing
+    set slower {SL L L R}
+    set count 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $eco_hold_margin] {
+      set start [get_property $end startpoint]
+      if {[get_property $start is_port]} continue
+      set register [sta::sta_to_db_inst [get_cells -of_objects $start]]
+      if {![regexp {^(SDF|DFF)[^_]*_ASAP7_75t_(L|SL)$} [[$register getMaster] getName] -> kind vt]} continue
+      incr count [swap_vt $register [dict get $slower $vt]]
+      set clock [[$register findITerm CLK] getNet]
+      set sinks 0
+      foreach iterm [$clock getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+      set driver [$clock getFirstOutput]
+      if {$sinks == 1 && $driver ne "NULL"} {
+        set buffer [$driver getInst]
+        if {[regexp {^BUF.*_ASAP7_75t_(L|SL)$} [[$buffer getMaster] getName] -> vt]} {
+          incr count [swap_vt $buffer [dict get $slower $vt]]
+        }
+      }
+    }
+    puts "eco: $count cells one threshold voltage slower for hold at $::env(ECO_CORNER)"
+    report_routed_timing
+    save_stage $::env(ECO_OUT)
+  }
+
+  setup {
+    # The cells of each path under the margin at SS, registers, clock gates, the SRAMs and
+    # the partitions aside, go to SLVT, until no path has a cell left to swap.
+    open_routed $::env(ECO_DB) $scratch/routed.spef slow
+    report_routed_timing
+    for {set round 0} {$round < 10} {incr round} {
+      set swapped 0
+      foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $eco_setup_margin] {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+          incr swapped [swap_vt $inst SL]
+        }
+      }
+      puts "eco: setup round $round, $swapped cells in SLVT"
+      if {!$swapped} break
+    }
+    report_routed_timing
+    save_stage $::env(OUT)
+  }
+
+  report {
+    open_routed $::env(OUT) $scratch/routed.spef $::env(ECO_CORNER)
+    report_routed_timing
   }
 }
-set in [open [report_path route_drc.rpt]]
-foreach {match name} [regexp -all -inline -line {^\s*srcs:.*net:(\S+)} [read $in]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-}
-close $in
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets given new guides"
-global_route -end_incremental -congestion_report_file [report_path congestion_eco.rpt]
-global_connect
-
-# The router takes up every net that has a guide and routes over the old wires of the
-# others, so every signal wire is removed and the top is routed again from its guides.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-set_thread_count $::env(ROUTE_CORES)
-set_routing_layers -signal [join $route_layers -] -clock $clock_layers
-detailed_route -output_drc [report_path eco_drc.rpt] -droute_end_iter 10 -verbose 1
-set in [open [report_path eco_drc.rpt]]
-set markers [regexp -all -line {^\s*violation type:} [read $in]]
-close $in
-puts "eco route: $markers violations"
-save_stage $::env(OUT)
-
-# the database is saved first, since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
