@@ -39,5 +39,5 @@ partition_signoff_6,swizzler_partition,sign-off (the same with the pending list 
 top_route_7,swizzler,detail_route (six passes; ten threads),not run,not run,not run,0,0,not read,top_route_7.rst
 top_signoff_5,swizzler,sign-off (final and GDS of top_route_7; make signoff),-22.8,-54.4,-10.5,0,0,3043,top_route_7.rst
 top_eco_1,swizzler,eco (threshold voltages on top_route_7),16.3,0.0,-4.6,not run,0,not read,top_route_7.rst
-top_signoff_6,swizzler,sign-off (final and GDS of top_eco_1; drc not ended at the record),16.3,0.0,-4.6,0,not ended,not read,top_route_7.rst
+top_signoff_6,swizzler,sign-off (final and GDS of top_eco_1),16.3,0.0,-4.6,0,0,3043,top_route_7.rst
 checks_4,both,project checks on the final databases of partition_eco_3 and top_eco_1,-9.8,not read,-25.3,0,not run,not read,top_route_7.rst

@@ -7,11 +7,11 @@ swizzler,core_area_um2,111858
 swizzler,die_area_um2,114060
 swizzler,excepted_endpoints,848
 swizzler,exceptions,11
-swizzler,hold_slack_ns,-0.010491
+swizzler,hold_slack_ns,-0.004604
 swizzler,max_delays_ns,10.893
 swizzler,period_ns,0.893
-swizzler,power_mw,168.628
-swizzler,setup_slack_ns,-0.022792
+swizzler,power_mw,168.637
+swizzler,setup_slack_ns,0.016289
 swizzler,synth_cells,12904
 swizzler,timed_endpoints,29730
 swizzler,wire_length_um,321872

@@ -118,8 +118,8 @@ and ``--record``, beside the project's own checks.
 
    signoff run signoff/swizzler.toml -j 10 --record
 
-At the time of this record every check but drc had ended (drc had passed
-177 of its 235 windows). Slack is open only on hold at FF: -4.6 ps from
+It ended in SIGNOFF OPEN with 27 checks passed (drc in 3,824 s) and
+slack and electrical open. Slack is open only on hold at FF: -4.6 ps from
 ``rf_grant_bank[2]`` into ``u_partition_0``'s pin of that name, two
 endpoints in each mode (TNS -6.4 ps). Setup passes at every corner
 (+16.3 ps at SS), hold passes at SS and TT. The stub holds no cell of the
@@ -128,9 +128,7 @@ arc: the partition's ECO put 17 hold buffers in SLVT, the three behind
 ``rf_grant_bank[2]`` among them. Electrical is open only on the tool row
 of port_buffers. Slew, clocks, levels, IR drop (1.60% on VDD, 1.63% on
 VSS), routing, lvs, equiv, rtl, gate-level simulation, crossings, power
-and mutants pass. The verdict and the recorded figures were not yet
-written; runs/signoff.csv holds the top's figures from
-``top_signoff_5``.
+mutants and drc pass; power is 168.6 mW.
 
 The project's own checks: ``checks_4``
 --------------------------------------
