@@ -26,8 +26,21 @@ set inside [llength [get_cells u_partition_0/*]]
 if {$inside == 0} { error "u_partition_0 is empty, so the partition netlist was not linked" }
 puts "FLAT partition_cells $inside"
 
+# The parasitics come before the constraints: at_mean_arrival picks its reference register when
+# the constraints are read, from the clock arrivals of that moment.
+# parasitics of the top, and of each partition at its instance
+read_spef $env(FLAT_TOP_SPEF)
+foreach cell $partitions {
+  read_spef -path [get_full_name $cell] $env(FLAT_PARTITION_SPEF)
+}
+
 set clock_tree_built 1
 read_sdc constraints/swizzler_$mode.sdc
+foreach name [array names ::clock_arrival::chosen] {
+  lassign [split $name ,] clock pin
+  puts "FLAT reference_register $clock $pin"
+}
+puts [format "FLAT mean_clock_arrival_ps %.1f" [mean_clock_arrival clk]]
 
 # The partition's slot SRAMs have only a typical view, so they take the same 10% as in the
 # partition's own constraints, which the top's constraints do not repeat.
@@ -36,12 +49,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 if {$env(FLAT_OVERRIDE) ne ""} {
   source $env(FLAT_OVERRIDE)
-}
-
-# parasitics of the top, and of each partition at its instance
-read_spef $env(FLAT_TOP_SPEF)
-foreach cell $partitions {
-  read_spef -path [get_full_name $cell] $env(FLAT_PARTITION_SPEF)
 }
 
 # Every loaded net must carry parasitics. An input that drives nothing has no wire to extract.

@@ -8,6 +8,16 @@ source $here/route_settings.tcl
 # setup margin of the threshold voltage repair, in ps
 set eco_setup_margin 5
 
+# hold margin at FF on the register file grants, in ps
+# The top reads these inputs against its own reference register, which its tree clocks earlier
+# at FF, against the partition's registers, than the partition's own reference: the partition
+# read +11.6 ps of hold at FF from rf_grant_bank[2] into u_drain_control.written[2], where the
+# top's sign-off read -4.6 ps on the views of the same layout (16.2 ps apart). The grants are
+# repaired to this margin, the rest of the inputs to none. At 0 the step is left out; 20 was
+# tried on the routed partition only (partition_eco_4 trial), and is not yet the flow's setting.
+set grant_hold_margin 0
+set grant_hold_cell BUFx2_ASAP7_75t_R
+
 # Each step runs in a session of its own, started by this script without ECO_STEP, so that
 # no session holds the design while the router runs.
 set scratch [file join [file dirname $::env(OUT)] eco]
@@ -24,6 +34,7 @@ if {![info exists ::env(ECO_STEP)]} {
   file mkdir $scratch
   run_step extract ECO_DB $::env(IN) ECO_SPEF $scratch/before.spef
   run_step setup
+  if {$grant_hold_margin > 0} { run_step hold }
   run_step legalize
   run_step route
   run_step splice
@@ -279,6 +290,50 @@ switch $::env(ECO_STEP) {
     }
     puts "eco: [llength $moves] clock loads moved"
 
+    save_stage $scratch/setup.odb
+  }
+
+  hold {
+    # The grants' hold at FF with the top's margin. A buffer goes in front of each short
+    # endpoint's own pin: the repair's own choice, at the port, lengthened the grant's path to
+    # the slot SRAM's address by 26 ps at SS.
+    open_routed $scratch/setup.odb $scratch/before.spef fast
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $grant_hold_cell]
+    set grants [get_ports rf_grant_bank*]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$grant_hold_margin}] $grants
+    set count 0
+    for {set round 0} {$round < 4} {incr round} {
+      set ends {}
+      foreach path [find_timing_paths -from $grants -path_delay min -group_path_count 100 \
+          -endpoint_path_count 1 -slack_max 0] {
+        lappend ends [get_property $path endpoint]
+      }
+      if {![llength $ends]} break
+      foreach pin $ends {
+        # by odb: insert_buffer stopped on a floating-point exception here
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        set name grant_hold_$count
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        set driven [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s in front of %s" $name [get_full_name $pin]]
+        incr count
+      }
+      estimate_parasitics -placement
+      read_spef -corner fast $scratch/before.spef
+    }
+    puts "eco: $count hold buffers on the grants"
+    report_checks -from $grants -path_delay min -group_path_count 8 -endpoint_path_count 1 \
+      -format end -digits 2
     save_stage $scratch/setup.odb
   }
 
