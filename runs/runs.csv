@@ -41,3 +41,7 @@ top_signoff_5,swizzler,sign-off (final and GDS of top_route_7; make signoff),-22
 top_eco_1,swizzler,eco (threshold voltages on top_route_7),16.3,0.0,-4.6,not run,0,not read,top_route_7.rst
 top_signoff_6,swizzler,sign-off (final and GDS of top_eco_1),16.3,0.0,-4.6,0,0,3043,top_route_7.rst
 checks_4,both,project checks on the final databases of partition_eco_3 and top_eco_1,-9.8,not read,-25.3,0,not run,not read,top_route_7.rst
+rebuild_1,swizzler_partition,all stages from an empty folder (eco as partition_eco_3),7.7,0.0,0.2,not run,not run,not read,rebuild_1.rst
+rebuild_1,swizzler,all stages from an empty folder on the rebuilt views (eco),5.5,not read,-4.9,not run,not run,not read,rebuild_1.rst
+checks_5,both,flat timing only (parasitics before constraints) on the build of rebuild_1,3.9,not read,-4.9,not run,not run,not read,rebuild_1.rst
+partition_eco_4 (trial),swizzler_partition,eco with the grant hold step (margin 20 ps),5.3,0.0,0.2,not run,not read,not read,rebuild_1.rst
