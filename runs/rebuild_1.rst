@@ -66,8 +66,8 @@ and -1.4 ps that were not read one by one. Its bad case still fails
 Two weaknesses were seen and not traced: in the shift mode at SS the
 reference is a slot SRAM's clock pin, since sta outside OpenROAD has no
 database from which the helper can tell macros; and the flat session at FF
-lists slews up to 1,353 ps at hold buffers behind partitions 2 and 3's
-pins, far over what either level's own timing reads there. The check
+lists slews up to 1,353 ps at hold buffers inside partitions 2 and 3,
+where the partition's own sign-off passes its slew limit. The check
 judges slack only.
 
 Grant hold step, tried: ``partition_eco_4`` (trial)
