@@ -64,6 +64,6 @@ for corner in SS FF; do
 done
 
 # parasitics left out make every slack doubtful, so they count before the slack
-[ ${#missing[@]} -eq 0 ] || fail "cannot run: $(IFS=,; echo "${missing[*]}" | sed 's/,/, /g')"
+[ ${#missing[@]} -eq 0 ] || fail "parasitics missing: $(IFS=,; echo "${missing[*]}" | sed 's/,/, /g')"
 [ ${#negative[@]} -eq 0 ] || fail "negative slack: $(IFS=,; echo "${negative[*]}" | sed 's/,/, /g')"
 echo "PASS flat-timing" | tee -a "$report"

@@ -381,45 +381,76 @@ partitions.
 Size and area
 -------------
 
-The estimates are 26,000 cells for a partition and 12,000 for the top's own
-logic. Synthesis through the flow's settings (slow corner, LVT and RVT
-cells with SLVT left to timing repair, flops without a scan twin barred,
-no adder map) counted the following, before scan, buffering and timing
-repair. The partition's figures are for the ``WARP_SLOTS``
-values that the plan accepts, and the run is recorded as
-``partition_synthesis_slots`` in the run table.
+The planned size is the design as synthesized at ``WARP_SLOTS`` = 12
+through the flow's settings (slow corner, LVT and RVT cells with SLVT left
+to timing repair, flops without a scan twin barred, no adder map), before
+scan, buffering and timing repair. The sign-off command counts it as
+``synth_cells``.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Level
-     - Cells
-     - Estimate
+     - Planned size
+     - First estimate
      - Difference
-   * - ``swizzler_partition``, 16 slots
-     - 29,992
-     - 26,000
-     - +15.4%
-   * - ``swizzler_partition``, 14 slots
-     - 29,867
-     - 26,000
-     - +14.9%
-   * - ``swizzler_partition``, 12 slots
-     - 29,568
-     - 26,000
-     - +13.7%
+   * - ``swizzler_partition``
+     - 29,403 cells
+     - 26,000 cells
+     - +13.1%
    * - ``swizzler``, own logic
-     - 12,516
-     - 12,000
-     - +4.3%
+     - 12,904 cells
+     - 12,000 cells
+     - +7.5%
 
-The slot count moves the partition by only 424 cells, because the
-per-slot state is 53 bits of context and a completion count. Most of the
-partition is the eight-entry beat queue (about 2,500 flops), the unpack
-pipeline and the crossbar's four 256-bit output registers, which the
-slot count does not size. The partition therefore stays 13.7% over its
-estimate at 12 slots. No function was cut to approach the estimate.
+The first estimates were made for each level as a whole. The locked
+``cells`` limit of each level is a ceiling at twice its estimate, because
+synthesis settings alone move the count by half, and it is not the planned
+size. The top's count includes the two context SRAMs and 4,414 flops and
+leaves the four partitions as black boxes.
+
+Synthesized with its hierarchy kept (``partition_synthesis_units``), the
+partition divides as follows. Kept apart, the units lose the optimization
+across their boundaries and come to 31,085 cells together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Main content
+   * - ``texel_unpack``
+     - 8,806
+     - eight decode and eight normalize lanes
+   * - ``slot_merge``
+     - 7,581
+     - merge pipeline and SRAM write path
+   * - ``beat_intake``
+     - 7,338
+     - eight-entry beat queue, about 2,500 flops
+   * - ``swizzle_crossbar``
+     - 4,945
+     - four 256-bit output registers
+   * - ``slot_context``
+     - 1,920
+     - 53 bits of context for each of 12 slots
+   * - ``drain_control``
+     - 480
+     -
+   * - slot SRAMs and glue
+     - 13
+     -
+
+The unpack lanes, the merge pipeline and the beat queue take most of the
+cells, and these three units hold the excess over the estimate: the
+crossbar, the slot context and the drain control together come to 7,345
+cells, which a 26,000-cell budget covers. The slot count moves the
+partition little. At 16 slots it synthesized to 29,992 cells
+(``partition_synthesis_slots``), since a slot holds only 53 bits of
+context and a two-bit completion count. No function was cut to approach
+the estimate.
 
 Partition floorplan
 -------------------
@@ -716,6 +747,22 @@ partition's budgets follow from the top's:
      - in, out
      - 4 ns
      - as at the top
+
+The partition's grant inputs carry a hold margin of 20 ps at FF on top of
+the 0 ps budget. The top times ``rf_grant_bank`` from its own reference
+register, and at FF its tree clocks the partition's registers later than
+that register, against the partition's own reference. On one layout the
+partition read +11.6 ps of hold at FF from ``rf_grant_bank[2]`` into
+``u_drain_control.written[2]`` (``partition_eco_3``), and the top read
+-4.6 ps on the same pin (``top_signoff_6``), 16.2 ps apart. The stub holds
+no cell and only adds delay, and both levels drive the input with the same
+cell, so the offset is the clock's. Timed flat across both levels, hold
+can read a few picoseconds worse than at either level alone. The margin
+is 16.2 ps for the offset plus about 4 ps for that difference, rounded to
+20 ps. The
+partition's ECO meets it with one RVT buffer in front of each endpoint
+that falls short, and not at the port, which would lengthen the grant's
+path to the slot SRAM's address.
 
 The stub's wire costs under 1 ps. On M3, the worse of its two layers,
 the platform's estimates of 36.3 ohm and 0.154 fF per um give 182 ohm and

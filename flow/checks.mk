@@ -8,7 +8,7 @@ CHECKS_PARTITION = $(CHECKS_LAYOUT)/swizzler_partition
 CHECKS_TOP = $(CHECKS_LAYOUT)/swizzler
 
 .PHONY: checks xcheck xcheck-bad scan-sim scan-sim-partition scan-sim-top scan-sim-bad \
-	targets targets-bad flat-timing flat-timing-bad floorplan-top floorplan-top-bad port-stubs port-stubs-bad
+	targets targets-bad flat-timing flat-timing-bad flat-timing-unannotated-bad floorplan-top floorplan-top-bad port-stubs port-stubs-bad
 
 checks: xcheck scan-sim targets flat-timing floorplan-top port-stubs
 
@@ -95,6 +95,17 @@ flat-timing:
 flat-timing-bad:
 	@EXPECT="hold -" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
 	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-bad.log checks/flat_timing.sh $(CHECKS_OUT)/flat-timing-bad
+
+# Without the parasitics of the return intake's nets, the check must fail on the loaded nets
+# that carry none, whatever the slack.
+flat-timing-unannotated-bad:
+	@mkdir -p $(CHECKS_OUT)/flat-timing-unannotated-bad
+	@awk -f tests/cases/spef_without_return_intake.awk $(FLAT_TOP_SPEF_SS) > $(CHECKS_OUT)/flat-timing-unannotated-bad/top_ss.spef
+	@awk -f tests/cases/spef_without_return_intake.awk $(FLAT_TOP_SPEF_FF) > $(CHECKS_OUT)/flat-timing-unannotated-bad/top_ff.spef
+	@EXPECT="parasitics missing" $(flat_run) FLAT_TOP_SPEF_SS=$(CHECKS_OUT)/flat-timing-unannotated-bad/top_ss.spef \
+	  FLAT_TOP_SPEF_FF=$(CHECKS_OUT)/flat-timing-unannotated-bad/top_ff.spef \
+	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-unannotated-bad.log checks/flat_timing.sh \
+	  $(CHECKS_OUT)/flat-timing-unannotated-bad/run
 
 # floorplan and scan targets of the top
 CHECK_TOP_DB ?= $(CHECKS_TOP)/layout/detail_place.odb

@@ -5,8 +5,12 @@ PARTITION_OUT = $(BUILD)/swizzler_partition
 PARTITION_FLOW = flow/swizzler_partition
 PARTITION_RTL ?= $(sort $(wildcard rtl/partition/*.v)) rtl/common/clock_gate.v
 PARTITION_SDC = constraints/swizzler_partition_func.sdc
-PARTITION_THREADS ?= 4
-PARTITION_ROUTE_THREADS ?= 8
+# Thread counts are pinned: the placer, the tree builder, the repairs and the router give
+# results that can depend on them. They can't be set on make's command line, and every
+# stage's stamp holds them, so that a change to them runs the stages again and shows in
+# the stamps.
+override PARTITION_THREADS := 4
+override PARTITION_ROUTE_THREADS := 8
 
 # DFFHQx4 has no scan twin, and SLVT is left to timing repair.
 PARTITION_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
@@ -33,6 +37,7 @@ define partition_stamp
 @mkdir -p $(@D)/logs
 @sha256sum $(1) > $@.new
 @echo '$(2)' >> $@.new
+@echo 'threads $(PARTITION_THREADS), routes $(PARTITION_ROUTE_THREADS)' >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -115,7 +120,7 @@ $(PARTITION_OUT)/layout/detail_route.odb: $(PARTITION_OUT)/detail_route.sum
 	$(call partition_stage,detail_route,$(PARTITION_OUT)/layout/global_route.odb,$@,$(PARTITION_ROUTE_THREADS))
 
 $(PARTITION_OUT)/eco.sum: $(PARTITION_OUT)/layout/detail_route.odb partition-force
-	$(call partition_stamp,$< $(PARTITION_FLOW)/eco.tcl flow/common/extraction.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+	$(call partition_stamp,$< $(PARTITION_FLOW)/eco.tcl flow/common/extraction.tcl flow/common/eco_route.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
 
 $(PARTITION_OUT)/layout/eco.odb: $(PARTITION_OUT)/eco.sum
 	$(call partition_stage,eco,$(PARTITION_OUT)/layout/detail_route.odb,$@)

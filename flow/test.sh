@@ -28,9 +28,9 @@ mkdir -p "$BUILD"
 step lock signoff lock
 
 # the partition's flow and the top's synthesis run beside the testbench
-( make partition-ci PARTITION_THREADS=6 > $BUILD/ci_partition_flow.log 2>&1; echo $? > $BUILD/ci_partition_flow.rc ) &
+( make partition-ci > $BUILD/ci_partition_flow.log 2>&1; echo $? > $BUILD/ci_partition_flow.rc ) &
 partition_job=$!
-( make top-synth TOP_THREADS=2 > $BUILD/ci_top_synth.log 2>&1; echo $? > $BUILD/ci_top_synth.rc ) &
+( make top-synth > $BUILD/ci_top_synth.log 2>&1; echo $? > $BUILD/ci_top_synth.rc ) &
 top_job=$!
 
 step bench-top signoff run signoff/swizzler.toml --only lock,design,bench,coverage,mutants -j 5 --out $BUILD/signoff/ci-swizzler

@@ -5,8 +5,10 @@ TOP_OUT = $(BUILD)/swizzler
 TOP_FLOW = flow/swizzler
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/partition/*.v))
 TOP_SDC = constraints/swizzler_func.sdc
-TOP_THREADS ?= 8
-TOP_ROUTE_THREADS ?= 8
+# Thread counts are pinned, as for the partition: they can't be set on make's command
+# line, and every stage's stamp holds them. The detailed route takes ten.
+override TOP_THREADS := 8
+override TOP_ROUTE_THREADS := 10
 
 # as for the partition: DFFHQx4 has no scan twin, and SLVT is left to timing repair
 TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
@@ -29,6 +31,7 @@ define top_stamp
 @mkdir -p $(@D)/logs
 @sha256sum $(1) > $@.new
 @echo '$(2)' >> $@.new
+@echo 'threads $(TOP_THREADS), routes $(TOP_ROUTE_THREADS)' >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -157,9 +160,12 @@ $(TOP_OUT)/final/final.gds: $(TOP_OUT)/gds.sum
 
 # layout picture for the documents, with the partitions as abstracts
 TOP_PICTURE = doc/images/swizzler.png
-$(TOP_PICTURE): $(TOP_OUT)/final/final.odb flow/common/picture.tcl
+# The supply straps and the M7 wiring over the partitions hide the floorplan, so the picture
+# leaves out the supply nets and the layers above M6.
+TOP_PICTURE_HIDDEN = Nets/Power Nets/Ground Layers/M7 Layers/V6 Layers/M8 Layers/V7 Layers/M9 Layers/V8
+$(TOP_PICTURE): $(TOP_OUT)/final/final.odb flow/common/picture.tcl flow/top.mk
 	@mkdir -p $(@D) && cd $(CURDIR) && QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ RESOLUTION=0.5 \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1 \
+	  HIDDEN="$(TOP_PICTURE_HIDDEN)" $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/picture.log; exit 1; }
 
 top-synth: $(TOP_OUT)/synth/netlist.v

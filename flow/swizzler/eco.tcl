@@ -2,6 +2,7 @@ set eco_script [file normalize [info script]]
 set here [file dirname $eco_script]
 source $here/../common/setup.tcl
 source $here/../common/extraction.tcl
+source $here/../common/eco_route.tcl
 source $here/clocks.tcl
 source $here/settings.tcl
 
@@ -20,10 +21,26 @@ if {![info exists ::env(ECO_STEP)]} {
     puts "eco: step $step [expr {[clock seconds] - $start}] s"
   }
   file mkdir $scratch
-  run_step extract
+  run_step extract ECO_DB $::env(IN) ECO_SPEF $scratch/routed.spef
   run_step hold ECO_CORNER slow ECO_DB $::env(IN) ECO_OUT $scratch/hold_slow.odb
   run_step hold ECO_CORNER fast ECO_DB $scratch/hold_slow.odb ECO_OUT $scratch/hold.odb
-  run_step setup ECO_DB $scratch/hold.odb
+  run_step setup ECO_DB $scratch/hold.odb ECO_OUT $scratch/setup.odb
+  run_step buffers
+
+  # Delay cells need wiring: they are legalized and their nets routed, and the result
+  # is extracted again.
+  set in [open $scratch/buffers.txt]
+  set buffers [string trim [read $in]]
+  close $in
+  if {$buffers > 0} {
+    run_step legalize
+    run_step route
+    run_step splice
+    run_step extract ECO_DB $::env(OUT) ECO_SPEF $scratch/final.spef
+  } else {
+    file copy -force $scratch/setup.odb $::env(OUT)
+    file copy -force $scratch/routed.spef $scratch/final.spef
+  }
   foreach corner {slow typical fast} { run_step report ECO_CORNER $corner }
   exit
 }
@@ -31,6 +48,15 @@ if {![info exists ::env(ECO_STEP)]} {
 # hold margin and setup margin of the swaps, in ps
 set eco_hold_margin 2
 set eco_setup_margin 5
+
+# Hold left at FF after the swaps is mended by a delay cell in front of the endpoint's pin,
+# to this margin, in ps. An endpoint with less than setup_guard of setup slack at SS is left
+# alone and reported.
+set eco_buffer_margin 3
+set eco_buffer_cell BUFx2_ASAP7_75t_R
+set setup_guard 25
+set route_adjustments [list $signal_layers $route_adjustment]
+set route_iterations 20
 
 # The SPEF is read before the SDC: the SDC counts the ports' budgets from the register
 # nearest the mean clock arrival, which it picks when it is read, and sign-off picks it on
@@ -84,11 +110,11 @@ proc swap_vt {inst vt} {
 set ::clock_tree_built 1
 switch $::env(ECO_STEP) {
   extract {
-    read_db $::env(IN)
+    read_db $::env(ECO_DB)
     set_kit_via_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $scratch/routed.spef
+    write_spef $::env(ECO_SPEF)
   }
 
   hold {
@@ -145,11 +171,76 @@ switch $::env(ECO_STEP) {
       if {!$swapped} break
     }
     report_routed_timing
-    save_stage $::env(OUT)
+
+    # endpoints that a hold delay cell would take below the setup guard
+    set out [open $scratch/setup_critical.txt w]
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $setup_guard] {
+      puts $out [get_full_name [get_property $end endpoint]]
+    }
+    close $out
+    save_stage $::env(ECO_OUT)
   }
 
+  buffers {
+    open_routed $scratch/setup.odb $scratch/routed.spef fast
+    eco_record $scratch/before.txt
+    set critical {}
+    set in [open $scratch/setup_critical.txt]
+    foreach name [split [string trim [read $in]] "\n"] { dict set critical $name 1 }
+    close $in
+    set master [[ord::get_db] findMaster $eco_buffer_cell]
+    set count 0
+    set guarded {}
+    for {set round 0} {$round < 3} {incr round} {
+      set ends {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $eco_buffer_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        if {[dict exists $critical [get_full_name $pin]]} {
+          dict set guarded [get_full_name $pin] [get_property $path slack]
+          continue
+        }
+        lappend ends $pin
+      }
+      if {![llength $ends]} break
+      foreach pin $ends {
+        set name hold_delay_$count
+        eco_buffer_pin $master $pin $name
+        puts [format "eco: %s in front of %s" $name [get_full_name $pin]]
+        incr count
+      }
+      estimate_parasitics -placement
+      read_spef $scratch/routed.spef
+    }
+    dict for {name slack} $guarded {
+      puts "eco: $name left with $slack ps of hold, under the setup guard at SS"
+    }
+    puts "eco: $count hold delay cells"
+    set out [open $scratch/buffers.txt w]
+    puts $out $count
+    close $out
+    report_routed_timing
+    save_stage $scratch/buffered.odb
+  }
+
+  legalize { eco_legalize $scratch/buffered.odb $scratch }
+
+  route {
+    set_thread_count $::env(ROUTE_CORES)
+    read_technology
+    read_partition_views
+    read_def $scratch/held.def
+    eco_route $scratch $route_iterations
+  }
+
+  splice { eco_splice $scratch $::env(OUT) }
+
   report {
-    open_routed $::env(OUT) $scratch/routed.spef $::env(ECO_CORNER)
+    open_routed $::env(OUT) $scratch/final.spef $::env(ECO_CORNER)
     report_routed_timing
   }
 }
