@@ -781,6 +781,7 @@
       if (stale < 0) begin
         fail("no tag live when the core reset is asserted");
       end else begin
+        announce("stale return", $sformatf("a return for tag %0d, live before the core reset", stale));
         send_dead(stale, 8'hFF, 1'b1);
         cycles(40);
         expect_credits("after a return for a tag live before the reset");
