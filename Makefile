@@ -10,6 +10,9 @@ all: partition-place top-place
 -include flow/partition.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/eco_rtl.mk
+-include flow/bench_cases.mk
+-include flow/partition_eco.mk
 
 # the test command, which CI runs
 test:

@@ -337,3 +337,41 @@ APB read of a core-domain register during a      ends with ``apb_pslverr``; the 
 core reset
 APB write and a DEAD_TAG event in one cycle      DEAD_TAG stays set
 ================================================ =================================================================
+
+Next stepping
+-------------
+
+The next stepping frees a slot when its drain starts. No port is added or
+changed in width, and every rule above holds but the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Event
+     - This revision
+     - Next stepping
+   * - ``slot_free_valid`` pulse, with the slot on ``slot_free_id``
+     - the cycle after every port of the partition has transferred row 3
+       of the slot
+     - the cycle after the drain selects the slot
+   * - the top allocates the slot again
+     - from the cycle after the pulse, once the slot has been written
+     - from the cycle after the pulse, while the slot may still drain
+   * - STATUS.IDLE
+     - 1 only once every slot has been written
+     - can read 1 from the start of the last drain, while ports still
+       hold rows of it
+
+A beat of the slot's next gather that reaches the partition while the slot
+drains waits at the queue head until every port has taken row 3 of the
+slot from the SRAMs. It is neither lost nor written into a row that is
+still to be drained. The write ports still write the rows of whole slots
+in slot order, so on every port the next gather's rows follow row 3 of the
+slot before.
+
+A slot-free pulse, a slot that is allocated again and STATUS.IDLE no
+longer show that a gather's registers have been written. An instruction
+that waits for a slot in its partition is taken earlier than in this
+revision, by as long as the slot's drain takes, and the issue stage must judge whether a gather is
+unfinished by the register file's writes.

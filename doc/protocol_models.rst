@@ -49,7 +49,10 @@ Ownership is checked through a generation bit per slot and per tag, kept
 beside the model and toggled at each allocation. A beat must carry the
 generation of its tag and of its slot. A slot may complete only when none of
 its sub-requests is outstanding, and may be freed only when none of its tags
-is live. Credits are conserved (held, queued and in flight add up to at most
+is live. With the late change, a beat merged into the slot under drain is
+an error, since no row of that slot is drained before the drain ends. The
+merge rule waits for the drain to end, so this check holds by that rule.
+Credits are conserved (held, queued and in flight add up to at most
 the depth). Deadlock is checked as a liveness property: from every reachable
 state, a state can be reached in which every gather has completed and drained,
 every tag is free and the reset has been used.
@@ -117,7 +120,11 @@ slot free                     base revision, once every port has written the las
 The checks are these. No macro is accessed twice in one cycle, and the merge
 never accesses a macro while the drain owns it or writes a slot under drain.
 Every written lane holds the last value returned for it, and every row a port
-loads equals the merged returns with no unknown lane. Each port writes rows 0
+loads equals the merged returns with no unknown lane. No merge write,
+of a full beat or from a write stage, may reach a row of the drain's slot
+that some port has not taken yet, from the selection cycle on. This is
+the rule that the late change's stall keeps, and the same rule as the
+simulation assertion of the late change in ``slot_merge``. Each port writes rows 0
 and 1 of one slot in order before it starts another. Progress is checked
 under fair grants. Grants may be withheld for any time until the register
 file turns fair, and from then a port whose valid is high is granted within 2
@@ -160,7 +167,8 @@ The plan left these points open, and the models fix them as follows.
   revision frees the slot only when every port has written it.
 - With the late change, the stall of beats bound for rows not yet drained
   never decides anything, because the merge block already stops every beat
-  from selection to release. It is kept in the model and changes no result.
+  from selection to release. It is kept in the model and changes no result,
+  and the RTL does not build it.
 
 Findings
 --------
@@ -211,6 +219,15 @@ took ``rd_out`` instead of the merged data. The other assertions that no
 counterexample reaches (a merge write of a wrong value, a return of an
 earlier use of its tag, a beat for a complete slot) were not seen to fail.
 
+The checks of the late change were seen to fail on copies outside the
+repository. The pipeline model, without the merge block in the cycles
+before the drain's first read and without the stall, stopped on "merge
+writes a row that the drain has not taken" after 10,898 states, once the
+slot-level and macro-access assertions, which stop the search first, were
+taken out of the copy. The slot protocol model, with the merge rule no
+longer waiting for the drain, stopped on "beat merged into a slot before
+its drain ends" after 24,518 states.
+
 Results
 -------
 
@@ -225,9 +242,9 @@ Target               Configuration                               Result         
 ==================== =========================================== ============== ========= ====
 ``merge_base``       base, grants to valid ports, free then fair pass           1,719,026 49 s
 ``merge_any_grant``  base, grants to any port, free then fair    pass           1,719,026 76 s
-``merge_late``       late change, grants fair from reset         pass             475,898 11 s
+``merge_late``       late change, grants fair from reset         pass             475,898 12 s
 ``slot_base``        base, one core reset                        pass           1,694,449 57 s
-``slot_late``        late change, one core reset                 pass           2,956,617 96 s
+``slot_late``        late change, one core reset                 pass           2,956,617 98 s
 ``slot_no_reset``    base, no core reset                         pass             645,475 19 s
 ``merge_plan_load``  plan's port load                            no progress    1,201,386 32 s
 ``merge_plan_block`` plan's merge block (reads only)             double access     19,456 0 s
@@ -238,6 +255,11 @@ Target               Configuration                               Result         
 ``slot_r4``          texture unit not reset with the core        invariant             25 0 s
 ``slot_r5``          no live-tag vector                          no context           119 0 s
 ==================== =========================================== ============== ========= ====
+
+The rows of ``merge_late`` and ``slot_late`` come from a later run of
+those two targets alone, after the checks of the late change were added
+(run ``eco_rtl_1``). Their state counts did not change. The other rows
+are from the run above, before those checks, and were not run again.
 
 The port hang needs a register file that grants only ports whose valid is
 high. A port that may be granted while empty loads on that grant.

@@ -813,23 +813,59 @@ Late change
 The next stepping, which awaits the shader core architects' approval,
 frees a slot when its drain starts instead of after its last row has been
 written, and stalls any beat bound for a row of that slot that has not
-been drained yet. In this pipeline the stall never acts, because the
-queue head issues nothing from the drain's selection until its release.
-The pipeline model passes with the stall in place. Seen at the ports,
-``slot_free_valid`` pulses in the selection cycle, and the top may
-allocate the slot again while it drains.
+been drained yet. A row counts as drained once every port has taken it
+from the SRAMs, because its data then stays in the ports' output
+registers until it is written.
+
+``slot_free_valid`` is registered from the drain's selection. It pulses
+in the cycle after the selection cycle, with the selected slot on
+``slot_free_id``, and the top may allocate the slot again from the cycle
+after the pulse while the slot still drains. The drain has taken its copy
+of the slot's register, swizzle and lane mask in the selection cycle, and
+the slot's completion state is cleared in that cycle as in the base
+revision, so a beat of the next gather meets no state of the previous
+one. The base revision's slot-free sequencing in ``drain_control``
+(``holds_last``, ``written`` and ``free_slot``, 12 flops) has no use left
+and is removed.
+
+In this pipeline the stall never acts. The merge block holds the queue
+head from the selection cycle until the release, and the release comes at
+the end of the cycle in which every port takes row 3. A beat still in a
+write stage at selection belongs to another slot, because a slot completes
+only once its last beat has been written. A beat of the next gather
+therefore reaches the SRAMs only when all four rows are drained. Every
+beat that the stall would stop is stopped by the block already, so
+synthesis would remove it, and it is not built. A simulation assertion in
+``slot_merge`` reports an SRAM write to a row of the drained slot that
+some port has not taken yet, from the selection cycle on, and both
+protocol models check the same rule. If the merge block is ever narrowed,
+the stall must be built with it.
 
 The change is an ECO on the routed partition. The clock tree, the SRAMs,
 the pins and the outline are frozen. At most 150 cells may be added and
 300 moved, and new flops go on existing clock leaves and scan chains. The
-change is about 100 gates and six flops in the merge stall and the SRAM
-enables, about 15 um2 at the partition's average cell size.
+plan allowed about 100 gates and six flops in the merge stall and the SRAM
+enables. As settled, the change adds no flop and leaves ``slot_merge`` and
+the SRAM enables as they are. It changes the next-state logic of the five
+slot-free flops and removes the 12 flops above with their logic, which
+takes ``drain_control`` from 385 to 340 cells in a synthesis of that
+module alone (run ``eco_rtl_1``). Every other register keeps its name, so
+the change can be carried into the routed database by name. The removed
+flops include ``u_drain_control.written[2]``, the endpoint that sets the
+grant inputs' hold margin in Port budgets. The ECO removes any hold buffer
+in front of it with it, and the grants' hold at FF must then be read again
+on the endpoints that remain, at both levels.
+
+The change is kept as a patch in ``eco/late_change.patch``, which
+``make eco-rtl`` applies to a copy of the RTL in ``build/eco_rtl/rtl``.
+The target fails when a hunk does not apply exactly, and ``rtl/`` stays
+the frozen revision.
 
 The base design is prepared for it. The drain keeps a copy of the
 slot's drain state. ``slot_free_valid`` is a single pulse with the slot
-number on ``slot_free_id``. A slot's completion state can be cleared at
-drain start. The merge stall sits in ``slot_merge`` beside the SRAMs, in
-the area kept free. Every port the change needs exists in the base.
+number on ``slot_free_id``. A slot's completion state is cleared at
+drain start. Every port the change needs exists in the base, and the
+free area kept beside the SRAMs is not used by it.
 
 Protocol models
 ---------------

@@ -149,6 +149,18 @@ begin
   end;
 end;
 
+-- A freed slot takes beats of its next gather while it drains. A row counts as drained once
+-- every port has taken it, and from selection until then no write may reach it.
+procedure check_drained(var beat : Beat; selecting : boolean; pick : Slot);
+begin
+  if selecting & beat.slot = pick then
+    error "merge writes a row that the drain has not taken";
+  end;
+  if drain_state != IDLE & beat.slot = drain_slot then
+    assert drain_state = OWNING & beat.row < drain_row "merge writes a row that the drain has not taken";
+  end;
+end;
+
 procedure free_slot(s : Slot);
 begin
   allocated[s] := false;
@@ -332,6 +344,7 @@ ruleset grants : 0..(1 << MACROS)-1; pick : Slot do
           assert rd_valid[p] "merge takes rd_out in a cycle after no read";
           copy_data(merged[p], rd_out[p]);
         end;
+        check_drained(stage[p].beat, selecting, pick);
         merge_write(p, stage[p].beat, merged[p]);
         copy_data(merged[p], memory[p][stage[p].beat.slot][stage[p].beat.row]);
         count_last(stage[p].beat);
@@ -358,6 +371,7 @@ ruleset grants : 0..(1 << MACROS)-1; pick : Slot do
             merge_access[m] := true;
           end;
         else
+          check_drained(head, selecting, pick);
           merge_write(m, head, memory[m][head.slot][head.row]);
           count_last(head);
           merge_access[m] := true;

@@ -333,6 +333,9 @@ rule "merge"
 var s : Slot;
 begin
   s := queue[0].slot;
+  -- with the late change the slot is free while it drains, and none of its rows is drained
+  -- before the drain ends
+  assert !drain_busy | s != drain_slot "beat merged into a slot before its drain ends";
   switch state[s]
   case IDLE:
     state[s] := FILLING;

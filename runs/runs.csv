@@ -45,3 +45,5 @@ rebuild_1,swizzler_partition,all stages from an empty folder (eco as partition_e
 rebuild_1,swizzler,all stages from an empty folder on the rebuilt views (eco),5.5,not read,-4.9,not run,not run,not read,rebuild_1.rst
 checks_5,both,flat timing only (parasitics before constraints) on the build of rebuild_1,3.9,not read,-4.9,not run,not run,not read,rebuild_1.rst
 partition_eco_4 (trial),swizzler_partition,eco with the grant hold step (margin 20 ps),5.3,0.0,0.2,not run,not read,not read,rebuild_1.rst
+eco_rtl_1,both,late change on the patched RTL copy: bench and both protocol models (no layout),not run,not run,not run,not run,not run,not run,eco_rtl_1.rst
+bench_cases_1,both,bench on seven bad RTL copies and mutant checks (bench: one printed line added),not run,not run,not run,not run,not run,not run,bench_cases_1.rst

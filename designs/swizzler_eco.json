@@ -1,0 +1,38 @@
+{
+  "top": "swizzler",
+  "files": ["build/eco_rtl/rtl/common/*.v", "build/eco_rtl/rtl/partition/*.v", "build/eco_rtl/rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.893, "target_ns": 0.893},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "swizzler_tb",
+    "files": ["tb/swizzler_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=formats",
+      "+test=merge",
+      "+test=grants",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=dead_tag",
+      "+test=exhaustion",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/swizzler_model.py",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "swizzler_partition"],
+  "platform": "asap7",
+  "flow": {"config": "flow/swizzler/config.mk", "sdc": ["constraints/swizzler_func.sdc"]},
+  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
