@@ -166,8 +166,9 @@ free_scan_ports
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_hold $hold_margin
 hold_scan_ports
+# optimize_mirroring is left out: on ties it flips cells differently from run to run, and
+# three runs of this stage on one input gave three databases.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -24,8 +24,9 @@ repair_design
 hold_scan_ports
 global_connect
 
+# optimize_mirroring is left out, as in the clock tree stage, where it flipped tied cells
+# differently from run to run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
