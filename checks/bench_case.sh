@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: checks/bench_case.sh OUT TEST [RTL_FILE=REPLACEMENT ...]
+# RTL_DIR and TB_DIR name other copies of rtl/ and tb/, such as those of the late change.
 set -u
 out=$1
 test=$2
@@ -17,8 +18,12 @@ for tool in verilator make timeout; do
   command -v $tool > /dev/null || fail "cannot run: $tool is not on PATH"
 done
 
+rtl_dir=${RTL_DIR:-rtl}
+tb_dir=${TB_DIR:-tb}
+[ -f "$tb_dir/swizzler_tb.sv" ] || fail "cannot run: no testbench in $tb_dir"
+
 # design files, with any replacements swapped in
-rtl=$(ls rtl/common/*.v rtl/top/*.v rtl/partition/*.v rtl/macros/*.v)
+rtl=$(ls $rtl_dir/common/*.v $rtl_dir/top/*.v $rtl_dir/partition/*.v $rtl_dir/macros/*.v)
 for swap in "$@"; do
   original=${swap%%=*}
   replacement=${swap#*=}
@@ -39,8 +44,8 @@ done
 rm -rf "$out/obj"
 verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 --top-module swizzler_tb -o bench \
-  --Mdir "$out/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -Itb \
-  checks/clock_gate_cell.v $rtl tb/swizzler_tb.sv > "$out/build.log" 2>&1 \
+  --Mdir "$out/obj" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -I$tb_dir \
+  checks/clock_gate_cell.v $rtl $tb_dir/swizzler_tb.sv > "$out/build.log" 2>&1 \
   || fail "cannot run: verilator failed (see $out/build.log)"
 
 # the bench reads its cases from tests/cases, so it runs from the repository's root

@@ -9,19 +9,19 @@
   "bench": {
     "top": "swizzler_tb",
     "instance": "dut.u_partition_0",
-    "files": ["build/eco_rtl/rtl/top/*.v", "tb/swizzler_tb.sv"],
-    "inc": ["tb"],
+    "files": ["build/eco_rtl/rtl/top/*.v", "build/eco_rtl/tb/swizzler_tb.sv"],
+    "inc": ["build/eco_rtl/tb"],
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=formats",
       "+test=merge",
-      "+test=grants",
-      "+test=core_reset",
+      "+test=grants +late=reuse",
+      "+test=core_reset +late=reset",
       "+test=apb_reset",
       "+test=dead_tag",
-      "+test=exhaustion",
+      "+test=exhaustion +late=first_access",
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -69,3 +69,36 @@ xcheck-gate-mutants:
 	  checks/xcheck.sh $(XCHECK_MUTANTS_OUT)/entry_gate rtl/partition/beat_intake.v=tests/cases/beat_intake_entry_gate_no_reset.sed
 	@EXPECT="gen_slot[11].u_gate gave 0" checks/expect_fail.sh xcheck $(XCHECK_MUTANTS_OUT)/context_gate.log \
 	  checks/xcheck.sh $(XCHECK_MUTANTS_OUT)/context_gate rtl/partition/slot_context.v=tests/cases/slot_context_gate_no_reset.sed
+
+# Cases of the late change, run with its copies of the RTL and the testbench from make eco-rtl eco-tb.
+ECO_BENCH_CASE = RTL_DIR=$(ECO_RTL_OUT)/rtl TB_DIR=$(ECO_RTL_OUT)/tb $(bench_case)
+
+.PHONY: bench-bad-late bench-bad-late-reuse bench-bad-late-free-twice bench-bad-late-idle bench-bad-late-frozen
+
+bench-bad-late: bench-bad-late-reuse bench-bad-late-free-twice bench-bad-late-idle bench-bad-late-frozen
+
+# Beats of the gather that took the slot are written into the rows that the held drain has not taken.
+bench-bad-late-reuse: eco-rtl eco-tb
+	@EXPECT="late reuse: port 1.0 register" $(ECO_BENCH_CASE) $(BENCH_CASES_OUT)/late-reuse.log \
+	  checks/bench_case.sh $(BENCH_CASES_OUT)/late-reuse late_reuse \
+	  $(ECO_RTL_OUT)/rtl/partition/slot_merge.v=tests/cases/slot_merge_hold_selection_only.sed
+
+# The second pulse, at the release, frees the slot that the gather taken at the selection holds.
+bench-bad-late-free-twice: eco-rtl eco-tb
+	@EXPECT="late reuse: partition 1 takes a gather with all 12 slots busy" $(ECO_BENCH_CASE) \
+	  $(BENCH_CASES_OUT)/late-free-twice.log \
+	  checks/bench_case.sh $(BENCH_CASES_OUT)/late-free-twice late_reuse \
+	  $(ECO_RTL_OUT)/rtl/partition/drain_control.v=tests/cases/drain_control_free_at_release_too.sed
+
+bench-bad-late-idle: eco-rtl eco-tb
+	@EXPECT="R3: STATUS reads 0x00000002 with gathers still waiting" $(ECO_BENCH_CASE) \
+	  $(BENCH_CASES_OUT)/late-idle.log \
+	  checks/bench_case.sh $(BENCH_CASES_OUT)/late-idle grants \
+	  $(ECO_RTL_OUT)/rtl/top/swizzler.v=tests/cases/swizzler_idle_without_tags.sed
+
+# The frozen RTL frees a slot only after its last row is written, so the gather that waits for it
+# is not taken while the drain waits for grants.
+bench-bad-late-frozen: eco-tb
+	@EXPECT="late reuse: the waiting gather is not taken" RTL_DIR=rtl TB_DIR=$(ECO_RTL_OUT)/tb $(bench_case) \
+	  $(BENCH_CASES_OUT)/late-frozen.log \
+	  checks/bench_case.sh $(BENCH_CASES_OUT)/late-frozen late_reuse

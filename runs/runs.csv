@@ -47,3 +47,4 @@ checks_5,both,flat timing only (parasitics before constraints) on the build of r
 partition_eco_4 (trial),swizzler_partition,eco with the grant hold step (margin 20 ps),5.3,0.0,0.2,not run,not read,not read,rebuild_1.rst
 eco_rtl_1,both,late change on the patched RTL copy: bench and both protocol models (no layout),not run,not run,not run,not run,not run,not run,eco_rtl_1.rst
 bench_cases_1,both,bench on seven bad RTL copies and mutant checks (bench: one printed line added),not run,not run,not run,not run,not run,not run,bench_cases_1.rst
+eco_bench_1,both,late change testbench on the patched RTL copy: bench coverage mutants and four bad copies (no layout),not run,not run,not run,not run,not run,not run,eco_bench_1.rst
