@@ -48,3 +48,7 @@ partition_eco_4 (trial),swizzler_partition,eco with the grant hold step (margin 
 eco_rtl_1,both,late change on the patched RTL copy: bench and both protocol models (no layout),not run,not run,not run,not run,not run,not run,eco_rtl_1.rst
 bench_cases_1,both,bench on seven bad RTL copies and mutant checks (bench: one printed line added),not run,not run,not run,not run,not run,not run,bench_cases_1.rst
 eco_bench_1,both,late change testbench on the patched RTL copy: bench coverage mutants and four bad copies (no layout),not run,not run,not run,not run,not run,not run,eco_bench_1.rst
+partition_eco_5,swizzler_partition,all stages from an empty folder with pinned threads and the grant hold step (margin 20 ps),5.3,0.0,0.2,0,0,not read,rebuild_2.rst
+partition_signoff_7,swizzler_partition,sign-off (final and GDS of partition_eco_5),5.3,0.0,0.2,0,0,5159,rebuild_2.rst
+partition_synthesis_units,swizzler_partition,synthesis with the hierarchy kept,not run,not run,not run,not run,not run,not read,partition_synthesis_units.rst
+partition_late_eco_1,swizzler_partition,late change ECO on the final database of partition_eco_5 (13 cells added),14.5,0.0,0.8,not read,22 corner spacing (sign-off routing),5151,partition_late_eco_1.rst
