@@ -172,6 +172,23 @@ switch $::env(ECO_STEP) {
     }
     report_routed_timing
 
+    # slew over the limit at SS: the pin's driver goes to SLVT
+    for {set round 0} {$round < 3} {incr round} {
+      tee -variable slews {report_check_types -max_slew -violators}
+      set swapped 0
+      foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} { incr swapped [swap_vt $inst SL] }
+        }
+      }
+      puts "eco: slew round $round, $swapped drivers in SLVT"
+      if {!$swapped} break
+    }
+    report_routed_timing
+
     # endpoints that a hold delay cell would take below the setup guard
     set out [open $scratch/setup_critical.txt w]
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
