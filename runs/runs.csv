@@ -52,3 +52,6 @@ partition_eco_5,swizzler_partition,all stages from an empty folder with pinned t
 partition_signoff_7,swizzler_partition,sign-off (final and GDS of partition_eco_5),5.3,0.0,0.2,0,0,5159,rebuild_2.rst
 partition_synthesis_units,swizzler_partition,synthesis with the hierarchy kept,not run,not run,not run,not run,not run,not read,partition_synthesis_units.rst
 partition_late_eco_1,swizzler_partition,late change ECO on the final database of partition_eco_5 (13 cells added),14.5,0.0,0.8,not read,22 corner spacing (sign-off routing),5151,partition_late_eco_1.rst
+top_route_8,swizzler,all stages from an empty folder on the views of partition_eco_5 (eco with the slew step),15.2,0.0,5.6,0,0,not read,rebuild_2.rst
+top_checks_1,swizzler,sign-off's slack and electrical items only (final of top_route_8),15.2,0.0,5.6,0,not run,not read,rebuild_2.rst
+checks_6,both,flat timing on the build of rebuild_2 and its annotation bad case,4.1,not read,0.8,0,not run,not read,rebuild_2.rst

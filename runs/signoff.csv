@@ -18,7 +18,7 @@ swizzler,wire_length_um,321872
 swizzler_partition,bench_beats_per_cycle,1
 swizzler_partition,bench_return_to_write_cycles,11
 swizzler_partition,bench_single_partition_beats_per_cycle,0.7273
-swizzler_partition,cell_area_um2,5159.16
+swizzler_partition,cell_area_um2,5159.24
 swizzler_partition,core_area_um2,20218.4
 swizzler_partition,die_area_um2,20546.1
 swizzler_partition,excepted_endpoints,0
@@ -26,7 +26,7 @@ swizzler_partition,exceptions,4
 swizzler_partition,hold_slack_ns,0.000236
 swizzler_partition,period_ns,0.893
 swizzler_partition,power_mw,35.278
-swizzler_partition,setup_slack_ns,0.007686
+swizzler_partition,setup_slack_ns,0.00534
 swizzler_partition,synth_cells,29403
 swizzler_partition,timed_endpoints,25340
-swizzler_partition,wire_length_um,417477
+swizzler_partition,wire_length_um,417478
