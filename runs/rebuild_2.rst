@@ -197,8 +197,9 @@ targets and ``port-stubs`` passes 4,416 of 4,416 ports; ``make
 top-sources`` passed in the build. The floorplan check read the top's
 detailed placement database, which a make run had already rebuilt
 without ``optimize_mirroring`` before it was stopped; its targets do not
-depend on cell orientation. The top's scan shift simulation had run for
-over six minutes and had not ended when this record was written.
+depend on cell orientation. The top's scan shift simulation then
+passed as well: 40 chains shifted, longest 655 flops, 911 cycles, 0
+failures.
 
 CI
 --
