@@ -68,7 +68,7 @@ endef
 # partition's last route left.
 $(PARTITION_ECO_OUT)/eco.sum: $(PARTITION_ECO_START) $(PARTITION_ECO_PATCH)/patch.txt partition-force
 	$(call partition_stamp,$(PARTITION_ECO_START) $(PARTITION_ECO_START_MARKERS) $(PARTITION_ECO_PATCH)/patch.txt \
-	  $(PARTITION_ECO_FLOW)/eco.tcl flow/common/eco_route.tcl flow/common/extraction.tcl flow/common/scan.tcl \
+	  $(PARTITION_ECO_FLOW)/eco.tcl flow/common/eco_route.tcl flow/eco/route_repair.tcl flow/common/extraction.tcl flow/common/scan.tcl \
 	  $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS),threads $(PARTITION_ECO_THREADS) $(PARTITION_ECO_ROUTE_THREADS))
 
 $(PARTITION_ECO_OUT)/layout/eco.odb: $(PARTITION_ECO_OUT)/eco.sum

@@ -118,7 +118,7 @@ $(TOP_OUT)/layout/detail_route.odb: $(TOP_OUT)/detail_route.sum
 	$(call top_stage,detail_route,$(TOP_OUT)/layout/global_route.odb,$@,$(TOP_ROUTE_THREADS))
 
 $(TOP_OUT)/eco.sum: $(TOP_OUT)/layout/detail_route.odb top-force
-	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
+	$(call top_stamp,$< $(VIEWS) $(TOP_FLOW)/eco.tcl flow/eco/route_repair.tcl $(TOP_FLOW)/clocks.tcl $(TOP_SCRIPTS) $(TOP_CONSTRAINTS))
 
 $(TOP_OUT)/layout/eco.odb: $(TOP_OUT)/eco.sum
 	$(call top_stage,eco,$(TOP_OUT)/layout/detail_route.odb,$@)

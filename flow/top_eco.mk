@@ -82,7 +82,7 @@ top-eco-synth: $(TOP_ECO_OUT)/synth/same_as_base.txt
 # of the base top's last route.
 $(TOP_ECO_OUT)/eco.sum: $(TOP_ECO_START) $(TOP_ECO_OUT)/synth/same_as_base.txt $(TOP_ECO_VIEW_FILES) top-eco-force
 	$(call top_eco_stamp,$(TOP_ECO_START) $(TOP_ECO_START_MARKERS) $(TOP_ECO_VIEW_FILES) \
-	  $(TOP_ECO_FLOW)/eco.tcl $(TOP_ECO_FLOW)/timing.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clocks.tcl \
+	  $(TOP_ECO_FLOW)/eco.tcl $(TOP_ECO_FLOW)/timing.tcl $(TOP_FLOW)/eco.tcl flow/eco/route_repair.tcl $(TOP_FLOW)/clocks.tcl \
 	  $(TOP_SCRIPTS) $(TOP_CONSTRAINTS),)
 
 $(TOP_ECO_OUT)/layout/eco.odb: $(TOP_ECO_OUT)/eco.sum

@@ -3,6 +3,7 @@ set here [file dirname $eco_script]
 source $here/../common/setup.tcl
 source $here/../common/extraction.tcl
 source $here/../common/eco_route.tcl
+source $here/../eco/route_repair.tcl
 source $here/clocks.tcl
 source $here/settings.tcl
 
@@ -37,6 +38,7 @@ if {![info exists ::env(ECO_STEP)]} {
     run_step legalize
     run_step route
     run_step splice
+    eco_repair_loop run_step $::env(OUT) $scratch $eco_repair_rounds
     run_step extract ECO_DB $::env(OUT) ECO_SPEF $scratch/final.spef
   } else {
     file copy -force $scratch/setup.odb $::env(OUT)
@@ -312,10 +314,34 @@ switch $::env(ECO_STEP) {
     read_technology
     read_partition_views
     read_def $scratch/held.def
+    eco_hold_as_obstructions $scratch
     eco_route $scratch $route_iterations
   }
 
   splice { eco_splice $scratch $::env(OUT) }
+
+  check {
+    set_thread_count $::env(ROUTE_CORES)
+    read_db $::env(ECO_DB)
+    eco_check $scratch $::env(ECO_ROUND)
+  }
+
+  repair_prepare {
+    read_db $::env(ECO_DB)
+    eco_repair_prepare $scratch $::env(ECO_ROUND)
+  }
+
+  repair_route {
+    set_thread_count $::env(ROUTE_CORES)
+    read_technology
+    read_partition_views
+    read_def $scratch/repair_$::env(ECO_ROUND)/held.def
+    eco_hold_as_obstructions $scratch/repair_$::env(ECO_ROUND)
+    eco_add_obstructions $scratch/repair_$::env(ECO_ROUND)
+    eco_route $scratch/repair_$::env(ECO_ROUND) $route_iterations
+  }
+
+  repair_splice { eco_splice $scratch/repair_$::env(ECO_ROUND) $::env(ECO_DB) }
 
   report {
     open_routed $::env(OUT) $scratch/final.spef $::env(ECO_CORNER)

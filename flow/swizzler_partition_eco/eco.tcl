@@ -3,6 +3,7 @@ set here [file dirname $eco_script]
 source $here/../common/setup.tcl
 source $here/../common/extraction.tcl
 source $here/../common/eco_route.tcl
+source $here/../eco/route_repair.tcl
 source $here/../common/scan.tcl
 source $here/../swizzler_partition/settings.tcl
 source $here/../swizzler_partition/route_settings.tcl
@@ -30,6 +31,7 @@ if {![info exists ::env(ECO_STEP)]} {
   run_step legalize
   run_step route
   run_step splice
+  eco_repair_loop run_step $scratch/spliced.odb $scratch $eco_repair_rounds
   run_step extract ECO_DB $scratch/spliced.odb ECO_SPEF $scratch/after.spef
   run_step repair
   run_step hold
@@ -491,10 +493,33 @@ switch $::env(ECO_STEP) {
     set_thread_count $::env(ROUTE_CORES)
     read_technology
     read_def $scratch/held.def
+    eco_hold_as_obstructions $scratch
     eco_route $scratch $route_iterations
   }
 
   splice { eco_splice $scratch $scratch/spliced.odb }
+
+  check {
+    set_thread_count $::env(ROUTE_CORES)
+    read_db $::env(ECO_DB)
+    eco_check $scratch $::env(ECO_ROUND)
+  }
+
+  repair_prepare {
+    read_db $::env(ECO_DB)
+    eco_repair_prepare $scratch $::env(ECO_ROUND)
+  }
+
+  repair_route {
+    set_thread_count $::env(ROUTE_CORES)
+    read_technology
+    read_def $scratch/repair_$::env(ECO_ROUND)/held.def
+    eco_hold_as_obstructions $scratch/repair_$::env(ECO_ROUND)
+    eco_add_obstructions $scratch/repair_$::env(ECO_ROUND)
+    eco_route $scratch/repair_$::env(ECO_ROUND) $route_iterations
+  }
+
+  repair_splice { eco_splice $scratch/repair_$::env(ECO_ROUND) $::env(ECO_DB) }
 
   repair {
     open_for_swaps $scratch/spliced.odb $scratch/after.spef slow
