@@ -65,3 +65,11 @@ checks_8,both,make checks on the final of eb37679,3.6,not read,0.4,0,not run,not
 top_eco_b_2,swizzler_eco,revision B on the final of eb37679 and the views of partition_late_eco_1 (no top ECO needed),9.2,0.0,0.4,not read,not run,not read,rebuild_3.rst
 handoff_2,both,make handoff-base on the build of eb37679,10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,rebuild_3.rst
 checks_eco_1,swizzler_eco,make checks-eco on top_eco_b_2 and partition_late_eco_1,13.1,not read,0.4,0,not run,not read,rebuild_3.rst
+tool_rows_1,swizzler,signoff --only electrical on the final of eb37679 in signoff 1.6d (port_buffers tool row fails as before: 4384 ports),not run,not run,not run,not run,not run,not read,route_repair_1.rst
+eco_route_trials_1,swizzler_partition_eco,ECO route trials on partition_late_eco_2's layout (marker obstructions; held wiring as obstructions),not read,not read,not read,not run,18 then 6 then 4 corner markers (own check),not read,route_repair_1.rst
+top_eco_2,swizzler,the top's ECO again with held wiring as obstructions and the check after the splice,9.2,0.0,0.4,not read,0 markers on routed nets (own check),not read,route_repair_1.rst
+top_signoff_9,swizzler,whole sign-off of the final of top_eco_2 (OPEN: port_buffers tool row only),9.2,0.0,0.4,0,pass,not read,route_repair_1.rst
+checks_9,both,make checks on the final of top_eco_2,3.8,not read,0.4,0,not run,not read,route_repair_1.rst
+partition_late_eco_3,swizzler_partition_eco,late change ECO with held wiring as obstructions (two markers routed away in one round),14.6,0.0,0.8,not read,0 markers on routed nets (own check),not read,route_repair_1.rst
+top_eco_b_3,swizzler_eco,revision B on the final of top_eco_2 and the views of partition_late_eco_3 (no top ECO needed),9.2,0.0,0.4,not read,not run,not read,route_repair_1.rst
+checks_eco_2,swizzler_eco,make checks-eco on top_eco_b_3 and partition_late_eco_3,13.1,not read,0.4,0,not run,not read,route_repair_1.rst

@@ -7,7 +7,7 @@ swizzler,core_area_um2,111858
 swizzler,die_area_um2,114060
 swizzler,excepted_endpoints,848
 swizzler,exceptions,11
-swizzler,hold_slack_ns,0.000374
+swizzler,hold_slack_ns,0.000364
 swizzler,max_delays_ns,10.893
 swizzler,period_ns,0.893
 swizzler,power_mw,168.629
