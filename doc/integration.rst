@@ -60,12 +60,12 @@ tree.
      - 403.5 ps
      - 303.4 ps
      - 246.7 ps
-     - ``handoff_2``
+     - ``handoff_3``
    * - ``pclk``
      - 116.8 ps
      - 94.3 ps
      - 81.1 ps
-     - ``handoff_2``
+     - ``handoff_3``
 
 The hand-off writes these figures to ``swizzler_clock.txt`` beside the
 views. Both clocks must run while their reset is asserted, because every
@@ -342,13 +342,13 @@ partitions (Specification, Clock tree and power).
    * - sign-off, workload activity
      - 35.3 mW a partition, 168.6 mW in all
      - 0.44% / 0.34%
-     - 1.60% / 1.63%
-     - ``partition_signoff_7``, ``top_signoff_6``
+     - 1.60% / 1.67%
+     - ``partition_signoff_7``, ``top_signoff_9``
    * - hand-off, vectorless activity
      - 60.3 mW a partition, 280.4 mW in all
      - 0.72% / 0.54%
      - 2.31% / 2.24%
-     - ``handoff_2``
+     - ``handoff_3``
 
 All these figures are estimates, because the SRAMs' power is the
 specification's assumed 4 mW for each ``fakeram7_64x256`` and 2 mW for
@@ -368,7 +368,7 @@ pins.
 .. image:: images/swizzler_partition_ir_VDD.png
    :alt: drop on the partition's M1 rails, highest in the channel between the SRAM columns
 
-The maps show the VDD drop of run ``handoff_2`` on the top's M6 shapes
+The maps show the VDD drop of run ``handoff_3`` on the top's M6 shapes
 (the spine's straps and the partitions' supply pins) and on the
 partition's M1 rails. The VSS maps (``swizzler_ir_VSS.png``,
 ``swizzler_partition_ir_VSS.png``) stand beside them in ``doc/images``.
@@ -382,7 +382,7 @@ Global routing
 
 The hand-off routes each level's global-route database again with the
 flow's own layers and adjustments and reports the usage by layer. Neither
-level overflows, between the slot SRAMs or elsewhere (run ``handoff_2``).
+level overflows, between the slot SRAMs or elsewhere (run ``handoff_3``).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +420,7 @@ Over the partitions the top has only M7, and over the SRAMs the partition
 has only M5 and M6, so those areas read near full in the maps. Revision B
 keeps both levels' global routing: the top's layout is the base top's,
 and the late change routed its 83 changed nets in the partition's
-detailed routing alone (run ``partition_late_eco_1``).
+detailed routing alone (run ``partition_late_eco_3``).
 
 Revision B
 ----------
@@ -459,7 +459,7 @@ waits in the partition until the old slot's rows have all been taken,
 and the write ports still write whole slots in slot order.
 
 The partition's layout gains 13 cells and loses 12 registers and 59 dead
-gates, and no cell moves (run ``partition_late_eco_1``). The top's layout
+gates, and no cell moves (run ``partition_late_eco_3``). The top's layout
 is the base top's, timed again on revision B's partition views by
 ``flow/top_eco.mk``.
 
@@ -468,7 +468,7 @@ Timing at hand-off
 
 The hand-off times the top in both modes at every corner, on its own
 extracted layout and with the partitions by their Liberty views (run
-``handoff_2``, base revision). The figures rest on the partition's timing
+``handoff_3``, base revision). The figures rest on the partition's timing
 model and on the SRAMs' typical-only views, so they are estimates. Total
 negative slack is 0 ps in every row but the last.
 
@@ -483,11 +483,11 @@ negative slack is 0 ps in every row but the last.
    * - ``func``
      - SS
      - +10.51 ps
-     - +0.37 ps
+     - +0.36 ps
    * - ``func``
      - TT
      - +108.27 ps
-     - +3.23 ps
+     - +3.22 ps
    * - ``func``
      - FF
      - +161.39 ps
@@ -511,7 +511,7 @@ grant pin the hold arc of the registers' D pins, which scan shift
 deselects, so the view cannot show that no register captures a grant
 during shift. Flat timing across both levels, which sees the scan
 multiplexers under case analysis, finds +7.4 ps at FF in ``shift`` (run
-``checks_8``), and sign-off's slack item passes in both modes. The row is
+``checks_9``), and sign-off's slack item passes in both modes. The row is
 pessimism of the abstract, not a miss of the layout.
 
 Hand-off views
@@ -609,7 +609,7 @@ What the views leave out
   rest on its typical-only Liberty view with a 10% derate at every corner,
   so they are estimates. Paths inside the partitions rest on the
   partition's own timing model in the same way. Flat timing across both
-  levels is the project's own check (run ``checks_8``).
+  levels is the project's own check (runs ``checks_9`` and ``checks_eco_2``).
 - The GDS holds the SRAMs (``fakeram7_64x256``, ``fakeregfile_64x64``) as
   empty cells, because the kit has no layout for them.
 - The LEF is an abstract. It blocks M1 to M7 over the whole die and holds

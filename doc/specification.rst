@@ -862,6 +862,15 @@ grant inputs' hold margin in Port budgets. The ECO removes any hold buffer
 in front of it with it, and the grants' hold at FF must then be read again
 on the endpoints that remain, at both levels.
 
+The ECOs of both levels route only the nets that change, with every
+other net held where it is. The held nets are given to the router as
+obstructions, one for each wire segment and via box, because held as
+special wiring they were invisible to its corner-spacing rule (22 corner
+markers in ``partition_late_eco_1``). After the routed wiring is spliced
+into the database, the router's checker reads the layout around the routed
+nets, and a marker on one of them is routed away with an obstruction over
+it, at most four times before the stage fails (run ``route_repair_1``).
+
 The change is kept as a patch in ``eco/late_change.patch``, which
 ``make eco-rtl`` applies to a copy of the RTL in ``build/eco_rtl/rtl``.
 The target fails when a hunk does not apply exactly, and ``rtl/`` stays

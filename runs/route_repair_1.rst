@@ -164,3 +164,51 @@ five views followed.
 Why the M2 pair stayed after the first route was not traced. The router's
 patches are not in the obstructions, and a held patch beside the routed
 net's corner would explain it; that was not looked at.
+
+``partition_late_signoff_1``: ``signoff run
+signoff/swizzler_partition_eco.toml -j 4 --record`` on the final of
+``partition_late_eco_3`` (commit f90174b, 100 min beside other runs) ends
+SIGNOFF PASS: 29 checks pass, routing 6 of 6 and drc 3 of 3 among them,
+and the frozen table 5 of 5 with its 12 clock-tree exceptions. Setup
++14.6 ps and hold +0.8 ps, IR drop 0.44% (VDD) and 0.34% (VSS), clock
+slew 36.3 ps, 13 cells added and none moved against the goals of 150 and
+300. The routing pending row of the late change was removed before the
+run.
+
+Revision B of the top and the hand-off
+--------------------------------------
+
+.. code-block:: none
+
+   make top-eco-handoff TOP_ECO_BASE=... TOP_ECO_VIEWS=... TOP_ECO_PARTITION_GDS=...   (top_eco_b_3)
+   make checks-eco                                                                     (checks_eco_2)
+   make handoff HANDOFF_BASE_TOP=... HANDOFF_BASE_PARTITION=... HANDOFF_ECO_TOP=... HANDOFF_ECO_PARTITION=...   (handoff_3)
+   make handoff-images
+
+The overrides name the build folders by absolute path, so that make does
+not follow the base levels' stages. ``top_eco_b_3`` timed the final of
+``top_eco_2`` on the views of ``partition_late_eco_3`` at every corner in
+both modes; nothing failed, so no top ECO ran (5 min with final, GDS and
+picture):
+
+.. code-block:: none
+
+   corner   mode     setup_ps    hold_ps   slew    cap
+   slow     func         9.18       0.36      0      0
+   slow     shift     5159.57      27.16      0      0
+   typical  func       108.30       3.22      0      0
+   typical  shift     5356.16      16.67      0      0
+   fast     func       162.14       3.64      0      0
+   fast     shift     5464.09       1.77      0      0
+
+``checks_eco_2`` passes every check: flat timing +13.1 ps setup and
++0.4 ps hold at SS and +0.8 ps at FF in the functional mode, +7.4 ps at FF
+in shift, every loaded net annotated; clock skew at the partition boundary
+-8.8 ps, SLVT 6.9% in the partition and 1.1% in the top.
+
+``handoff_3`` built both revisions' views and reports (60 min). The base
+top's timing at hand-off reads as in ``handoff_2`` within 0.01 ps, with
+the same -1.08 ps of hold in shift at FF at the ``rf_grant_bank[2]`` pins,
+and revision B's reads +1.22 ps there. The IR drops and the global-route
+usage are those of ``handoff_2``, and the maps that ``make
+handoff-images`` drew again are byte for byte the committed ones.

@@ -73,3 +73,5 @@ checks_9,both,make checks on the final of top_eco_2,3.8,not read,0.4,0,not run,n
 partition_late_eco_3,swizzler_partition_eco,late change ECO with held wiring as obstructions (two markers routed away in one round),14.6,0.0,0.8,not read,0 markers on routed nets (own check),not read,route_repair_1.rst
 top_eco_b_3,swizzler_eco,revision B on the final of top_eco_2 and the views of partition_late_eco_3 (no top ECO needed),9.2,0.0,0.4,not read,not run,not read,route_repair_1.rst
 checks_eco_2,swizzler_eco,make checks-eco on top_eco_b_3 and partition_late_eco_3,13.1,not read,0.4,0,not run,not read,route_repair_1.rst
+partition_late_signoff_1,swizzler_partition_eco,whole sign-off of the final of partition_late_eco_3 (SIGNOFF PASS),14.6,0.0,0.8,0,pass,5151,route_repair_1.rst
+handoff_3,both,make handoff on top_eco_2 and top_eco_b_3 with the views of partition_signoff_7 and partition_late_eco_3,10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,route_repair_1.rst

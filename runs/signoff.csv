@@ -30,3 +30,18 @@ swizzler_partition,setup_slack_ns,0.00534
 swizzler_partition,synth_cells,29403
 swizzler_partition,timed_endpoints,25340
 swizzler_partition,wire_length_um,417478
+swizzler_partition_eco,bench_beats_per_cycle,1
+swizzler_partition_eco,bench_return_to_write_cycles,11
+swizzler_partition_eco,bench_single_partition_beats_per_cycle,0.7273
+swizzler_partition_eco,cell_area_um2,5150.87
+swizzler_partition_eco,core_area_um2,20218.4
+swizzler_partition_eco,die_area_um2,20546.1
+swizzler_partition_eco,excepted_endpoints,0
+swizzler_partition_eco,exceptions,4
+swizzler_partition_eco,hold_slack_ns,0.000776
+swizzler_partition_eco,period_ns,0.893
+swizzler_partition_eco,power_mw,35.216
+swizzler_partition_eco,setup_slack_ns,0.014593
+swizzler_partition_eco,synth_cells,28860
+swizzler_partition_eco,timed_endpoints,25292
+swizzler_partition_eco,wire_length_um,417004
