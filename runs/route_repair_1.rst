@@ -212,3 +212,37 @@ the same -1.08 ps of hold in shift at FF at the ``rf_grant_bank[2]`` pins,
 and revision B's reads +1.22 ps there. The IR drops and the global-route
 usage are those of ``handoff_2``, and the maps that ``make
 handoff-images`` drew again are byte for byte the committed ones.
+
+Revision B's top signed off, and the release runs
+-------------------------------------------------
+
+.. code-block:: none
+
+   signoff run signoff/swizzler_eco.toml -j 8 --record                              (top_eco_signoff_1)
+   signoff run signoff/swizzler_partition.toml --release --out .../release/...       (release_1)
+   signoff run signoff/swizzler.toml --release --out .../release/...
+   signoff run signoff/swizzler_partition_eco.toml --release --out .../release/...
+
+``top_eco_signoff_1`` ran the whole sign-off of revision B's top (final of
+``top_eco_b_3``) and ended in SIGNOFF FAIL: 28 checks passed, electrical
+was open on the port_buffers tool row, and levels failed with
+"swizzler_partition: no run of its own has judged this GDS". The limits
+file's ``[[macro]]`` entry named no ``report``, so the check read the base
+partition's run, which judged the base GDS. The entry now names the
+report of the late change's partition run
+(``build/signoff/swizzler_partition_eco/report.json``); the run has not
+been repeated. Its figures: setup +9.18 ps and hold +0.36 ps at SS, hold
++3.6 ps at FF, IR drop 1.50% on VDD and 1.59% on VSS, clock slew 52.7 ps
+at TT.
+
+``release_1`` ran ``--release`` with an ``--out`` of its own for each
+level:
+
+- ``swizzler_partition``: SIGNOFF PASS (85 min).
+- ``swizzler``: electrical failed on the port_buffers tool row, which
+  ``--release`` does not let stay open; the other 27 checks that had
+  reported passed. The run was stopped after gate-level simulation to
+  free the machine, so it did not finish.
+- ``swizzler_partition_eco``: stopped with 34 checks reported and none
+  failed, so it has not decided.
+- ``swizzler_eco``: not run.

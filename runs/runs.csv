@@ -75,3 +75,5 @@ top_eco_b_3,swizzler_eco,revision B on the final of top_eco_2 and the views of p
 checks_eco_2,swizzler_eco,make checks-eco on top_eco_b_3 and partition_late_eco_3,13.1,not read,0.4,0,not run,not read,route_repair_1.rst
 partition_late_signoff_1,swizzler_partition_eco,whole sign-off of the final of partition_late_eco_3 (SIGNOFF PASS),14.6,0.0,0.8,0,pass,5151,route_repair_1.rst
 handoff_3,both,make handoff on top_eco_2 and top_eco_b_3 with the views of partition_signoff_7 and partition_late_eco_3,10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,route_repair_1.rst
+top_eco_signoff_1,swizzler_eco,whole sign-off of the final of top_eco_b_3 (FAIL on levels: the macro entry named no report; fixed in the limits file and not rerun),9.2,0.0,0.4,not read,pass,not read,route_repair_1.rst
+release_1,both,signoff --release on swizzler_partition (PASS); swizzler (electrical fails on the tool row; stopped); swizzler_partition_eco (stopped undecided); swizzler_eco not run,not read,not read,not read,not read,not read,not read,route_repair_1.rst

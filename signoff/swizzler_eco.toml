@@ -37,6 +37,7 @@ model = ["rtl/macros/fakeram7_64x256.v"]
 name = "swizzler_partition"
 lef = "build/swizzler_partition_eco/views/swizzler_partition.lef"
 gds = "build/swizzler_partition_eco/final/final.gds"
+report = "build/signoff/swizzler_partition_eco/report.json"
 lib = { slow = "build/swizzler_partition_eco/views/swizzler_partition_ss.lib", typical = "build/swizzler_partition_eco/views/swizzler_partition_tt.lib", fast = "build/swizzler_partition_eco/views/swizzler_partition_ff.lib" }
 
 # Supply feed points on the M7 straps, where a bump array would land, as flow/swizzler/feeds.tcl
