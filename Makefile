@@ -23,8 +23,9 @@ test:
 
 # every level of both revisions from a clean checkout to GDS, then the whole sign-off and the
 # own checks
-# The partition's sign-off runs beside the top's flow (make -j2 signoff), and the top's after
-# it, since the top's levels check reads it. A sign-off that ends in FAIL stops nothing: each
+# The partition's sign-off runs beside the top's flow (make -j4 signoff), and the top's after
+# it, since the top's levels check reads it. Revision B's top waits for its own partition's
+# sign-off only, so that it runs beside the base top's. A sign-off that ends in FAIL stops nothing: each
 # writes its exit status, and the signoff target fails at the end if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -49,7 +50,7 @@ signoff-partition-eco: partition-eco-handoff
 	@$(SIGNOFF) run signoff/swizzler_partition_eco.toml -j $(PARTITION_SIGNOFF_THREADS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/swizzler_partition_eco.status
 
-signoff-top-eco: top-eco-gds top-eco-picture signoff-partition-eco signoff-top
+signoff-top-eco: top-eco-gds top-eco-picture signoff-partition-eco
 	@rm -f $(BUILD)/signoff/swizzler_eco.status
 	@$(SIGNOFF) run signoff/swizzler_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/swizzler_eco.status
