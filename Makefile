@@ -44,13 +44,14 @@ signoff-top: top-gds top-picture top-sources signoff-partition
 
 # revision B: the late change carried into the routed partition, and the top on its views
 .PHONY: signoff-partition-eco signoff-top-eco
-signoff-partition-eco: partition-eco-handoff
+# Revision B's sign-offs run the next stepping's testbench, which eco-tb patches into a copy.
+signoff-partition-eco: partition-eco-handoff eco-tb
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/swizzler_partition_eco.status
 	@$(SIGNOFF) run signoff/swizzler_partition_eco.toml -j $(PARTITION_SIGNOFF_THREADS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/swizzler_partition_eco.status
 
-signoff-top-eco: top-eco-gds top-eco-picture signoff-partition-eco
+signoff-top-eco: top-eco-gds top-eco-picture eco-tb signoff-partition-eco
 	@rm -f $(BUILD)/signoff/swizzler_eco.status
 	@$(SIGNOFF) run signoff/swizzler_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS); \
 	  echo $$? > $(BUILD)/signoff/swizzler_eco.status
