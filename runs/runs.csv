@@ -77,3 +77,6 @@ partition_late_signoff_1,swizzler_partition_eco,whole sign-off of the final of p
 handoff_3,both,make handoff on top_eco_2 and top_eco_b_3 with the views of partition_signoff_7 and partition_late_eco_3,10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,route_repair_1.rst
 top_eco_signoff_1,swizzler_eco,whole sign-off of the final of top_eco_b_3 (FAIL on levels: the macro entry named no report; fixed in the limits file and not rerun),9.2,0.0,0.4,not read,pass,not read,route_repair_1.rst
 release_1,both,signoff --release on swizzler_partition (PASS); swizzler (electrical fails on the tool row; stopped); swizzler_partition_eco (stopped undecided); swizzler_eco not run,not read,not read,not read,not read,not read,not read,route_repair_1.rst
+clean_build_1,both,make -j4 signoff from an empty folder at 18eed3e (partition PASS; top OPEN on the tool row; the late change PASS and revision B OPEN after the eco-tb fix of f6bbe94); every figure as before,9.2,0.0,0.4,0,pass,5159,clean_build_1.rst
+handoff_4,both,make -j3 handoff on clean_build_1 (maps byte for byte those of handoff_3),10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,clean_build_1.rst
+release_2,both,signoff --release on swizzler_partition and swizzler_partition_eco of clean_build_1 (both PASS),5.3,0.0,0.2,0,pass,5159,clean_build_1.rst

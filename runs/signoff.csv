@@ -26,7 +26,7 @@ swizzler_eco,exceptions,11
 swizzler_eco,hold_slack_ns,0.000364
 swizzler_eco,max_delays_ns,10.893
 swizzler_eco,period_ns,0.893
-swizzler_eco,power_mw,27.5561
+swizzler_eco,power_mw,168.42
 swizzler_eco,setup_slack_ns,0.009182
 swizzler_eco,synth_cells,12904
 swizzler_eco,timed_endpoints,29730
