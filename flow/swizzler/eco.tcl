@@ -52,6 +52,8 @@ if {![info exists ::env(ECO_STEP)]} {
 # buffer of its own, in ps.
 set clock_slew_aim 55
 set clock_slew_cell BUFx8_ASAP7_75t_L
+# buffer sizes for a driver over the slew limit that is SLVT already
+set eco_slew_sizes {4 5 6 8 10 12 16}
 
 # hold margin and setup margin of the swaps, in ps
 set eco_hold_margin 2
@@ -218,6 +220,19 @@ switch $::env(ECO_STEP) {
       puts "eco: slew round $round, $swapped drivers in SLVT"
       if {!$swapped} break
     }
+    # A driver that is SLVT already and still over the limit goes one size up in the buffers
+    # step, which legalizes it and routes its nets (a spine register's D pin read 326 ps behind
+    # an SLVT BUFx3, scan_order_1).
+    set out [open $scratch/slew_drivers.txt w]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slews] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} { puts $out [$inst getName] }
+      }
+    }
+    close $out
     report_routed_timing
 
     # endpoints that a hold delay cell would take below the setup guard
@@ -264,6 +279,37 @@ switch $::env(ECO_STEP) {
       estimate_parasitics -placement
       read_spef $scratch/routed.spef
     }
+    # drivers left over the slew limit at SS: the next buffer size of the same threshold voltage
+    set in [open $scratch/slew_drivers.txt]
+    set slew_names [lsort -unique [split [string trim [read $in]] "\n"]]
+    close $in
+    set resized 0
+    foreach name $slew_names {
+      set inst [[ord::get_db_block] findInst $name]
+      set cell [[$inst getMaster] getName]
+      set stronger ""
+      if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $cell -> size vt]} {
+        foreach candidate $eco_slew_sizes {
+          if {$candidate > $size} {
+            set master [[ord::get_db] findMaster BUFx${candidate}_ASAP7_75t_$vt]
+            if {$master eq "NULL"} { set master [[ord::get_db] findMaster BUFx${candidate}f_ASAP7_75t_$vt] }
+            if {$master ne "NULL"} { set stronger $master; break }
+          }
+        }
+      }
+      if {$stronger eq ""} {
+        puts "eco: $name ($cell) over the slew limit has no larger buffer size"
+        continue
+      }
+      $inst swapMaster $stronger
+      puts "eco: $name $cell to [$stronger getName] for slew"
+      incr resized
+    }
+    if {$resized} {
+      estimate_parasitics -placement
+      read_spef $scratch/routed.spef
+    }
+
     set critical {}
     set in [open $scratch/setup_critical.txt]
     foreach name [split [string trim [read $in]] "\n"] { dict set critical $name 1 }
@@ -301,7 +347,7 @@ switch $::env(ECO_STEP) {
     }
     puts "eco: $count hold delay cells"
     set out [open $scratch/buffers.txt w]
-    puts $out [expr {$count + $clock_buffers}]
+    puts $out [expr {$count + $clock_buffers + $resized}]
     close $out
     report_routed_timing
     save_stage $scratch/buffered.odb

@@ -1,6 +1,7 @@
 set here [file dirname [file normalize [info script]]]
 source $here/../common/setup.tcl
 source $here/../swizzler/settings.tcl
+source $here/../eco/route_repair.tcl
 
 # The base top's ECO steps are run as they stand, each in a session of one corner. They keep
 # their files in the folder beside OUT.
@@ -17,6 +18,9 @@ proc run_step {script step args} {
   unset ::env(ECO_STEP)
   puts "eco: step $step [expr {[clock seconds] - $start}] s"
 }
+
+# the base top's steps, for the route's check and repair loop
+proc run_base_step {step args} { run_step $::base_eco $step {*}$args }
 
 # partition abstract
 proc box_text {box} {
@@ -163,6 +167,7 @@ puts "eco: [join $found {, }]"
 run_step $base_eco hold ECO_CORNER slow ECO_DB $::env(IN) ECO_OUT $scratch/hold_slow.odb
 run_step $base_eco hold ECO_CORNER fast ECO_DB $scratch/hold_slow.odb ECO_OUT $scratch/hold.odb
 run_step $base_eco setup ECO_DB $scratch/hold.odb ECO_OUT $scratch/setup.odb
+run_step $base_eco clock_slew
 run_step $base_eco buffers
 
 set in [open $scratch/buffers.txt]
@@ -187,6 +192,7 @@ if {$buffers > 0} {
   run_step $base_eco legalize
   run_step $base_eco route
   run_step $base_eco splice
+  eco_repair_loop run_base_step $::env(OUT) $scratch $eco_repair_rounds
   run_step $base_eco extract ECO_DB $::env(OUT) ECO_SPEF $scratch/final.spef
 } else {
   # Swaps that found nothing to do still leave a database rewritten with its global route, so
