@@ -1,5 +1,5 @@
 Both revisions built from an empty folder and signed off
-=======================================================
+========================================================
 
 The build folder of the earlier machine was gone, so every result was
 built again from an empty folder on a fresh clone of commit 18eed3e, with
@@ -48,24 +48,19 @@ The same figures as before
 Every figure that the earlier machine's runs recorded came out again to
 the last digit that sign-off writes:
 
-============================ ======================= =======================
-Figure                       earlier run             ``clean_build_1``
-============================ ======================= =======================
-partition setup, hold        +5.34, +0.236 ps        +5.34, +0.236 ps
-                             (``partition_signoff_7``)
-partition cell area, wire    5,159.2 um2, 417,478 um 5,159.2 um2, 417,478 um
-top setup, hold at SS        +9.182, +0.364 ps       +9.182, +0.364 ps
-                             (``top_signoff_9``)
-top hold at FF               +2.235 ps               +2.235 ps
-top wire length, power       321,725 um, 168.6 mW    321,725 um, 168.6 mW
-top IR drop                  1.668%                  1.668%
-late change setup, hold      +14.593, +0.776 ps      +14.593, +0.776 ps
-                             (``partition_late_signoff_1``)
-flat timing, base            +3.8 / +0.4 / +0.8 ps   +3.8 / +0.4 / +0.8 ps
-                             (``checks_9``)
-flat timing, revision B      +13.1 / +0.4 / +0.8 ps  +13.1 / +0.4 / +0.8 ps
-                             (``checks_eco_2``)
-============================ ======================= =======================
+========================= ================================================= =======================
+Figure                    earlier run                                       ``clean_build_1``
+========================= ================================================= =======================
+partition setup, hold     +5.34, +0.236 ps (``partition_signoff_7``)        +5.34, +0.236 ps
+partition cell area, wire 5,159.2 um2, 417,478 um                           5,159.2 um2, 417,478 um
+top setup, hold at SS     +9.182, +0.364 ps (``top_signoff_9``)             +9.182, +0.364 ps
+top hold at FF            +2.235 ps                                         +2.235 ps
+top wire length, power    321,725 um, 168.6 mW                              321,725 um, 168.6 mW
+top IR drop               1.668%                                            1.668%
+late change setup, hold   +14.593, +0.776 ps (``partition_late_signoff_1``) +14.593, +0.776 ps
+flat timing, base         +3.8 / +0.4 / +0.8 ps (``checks_9``)              +3.8 / +0.4 / +0.8 ps
+flat timing, revision B   +13.1 / +0.4 / +0.8 ps (``checks_eco_2``)         +13.1 / +0.4 / +0.8 ps
+========================= ================================================= =======================
 
 The flat timing figures are setup at SS and hold at SS and FF in the
 functional mode. The late change's ECO found the same two corner markers
@@ -109,7 +104,7 @@ being repeated, since sign-off empties a run's folder first::
 
    error run: macro.report: there is no file build/signoff/swizzler_partition_eco/report.json
 
-It was stopped, and run again once the partition's run had passed
+It was stopped, and run again (``top_eco_signoff_2``) once the partition's run had passed
 (``signoff run signoff/swizzler_eco.toml -j 8 --record``, the command of
 ``make signoff-top-eco``). make signoff itself therefore ended with exit
 status 2 after 10,081 s, on the statuses of those two runs; its own
