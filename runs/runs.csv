@@ -80,3 +80,11 @@ release_1,both,signoff --release on swizzler_partition (PASS); swizzler (electri
 clean_build_1,both,make -j4 signoff from an empty folder at 18eed3e (partition PASS; top OPEN on the tool row; the late change PASS and revision B OPEN after the eco-tb fix of f6bbe94); every figure as before,9.2,0.0,0.4,0,pass,5159,clean_build_1.rst
 handoff_4,both,make -j3 handoff on clean_build_1 (maps byte for byte those of handoff_3),10.5,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,clean_build_1.rst
 release_2,both,signoff --release on swizzler_partition and swizzler_partition_eco of clean_build_1 (both PASS),5.3,0.0,0.2,0,pass,5159,clean_build_1.rst
+top_eco_signoff_2,swizzler_eco,whole sign-off of clean_build_1 revision B top after the late change partition run was repeated (OPEN: tool row only),9.2,0.0,0.4,0,pass,not read,clean_build_1.rst
+scan_order_1,swizzler,top from the scan stage at 1905d63 on clean_build_1 earlier stages: chains ordered by clock gate (778 hold buffers against 2697) and the ECO slew resize,5.1,0.0,0.7,0,0 markers on routed nets (own check),not read,scan_order_1.rst
+top_signoff_10,swizzler,whole sign-off of the final of scan_order_1 (OPEN: port_buffers tool row only),5.1,0.0,0.7,0,pass,not read,scan_order_1.rst
+top_eco_b_4,swizzler_eco,revision B on the final of scan_order_1 and the late change views of clean_build_1 (no top ECO needed),5.1,0.0,3.0,not read,not run,not read,scan_order_1.rst
+top_eco_signoff_3,swizzler_eco,whole sign-off of the final of top_eco_b_4 (OPEN: port_buffers tool row only),5.1,0.0,3.0,0,pass,not read,scan_order_1.rst
+checks_10,both,make checks on the final of scan_order_1,5.1,not read,0.7,0,not run,not read,scan_order_1.rst
+checks_eco_3,swizzler_eco,make checks-eco on top_eco_b_4 and the late change of clean_build_1,5.1,not read,0.8,0,not run,not read,scan_order_1.rst
+handoff_5,both,make -j3 handoff on scan_order_1 and top_eco_b_4,5.1,0.0,-1.2 (shift FF; view pessimism),0,not run,not read,scan_order_1.rst
