@@ -57,15 +57,15 @@ tree.
      - FF
      - Source
    * - ``clk``
-     - 403.5 ps
-     - 303.4 ps
-     - 246.7 ps
-     - ``handoff_3``
+     - 403.2 ps
+     - 302.0 ps
+     - 244.8 ps
+     - ``handoff_5``
    * - ``pclk``
-     - 116.8 ps
-     - 94.3 ps
-     - 81.1 ps
-     - ``handoff_3``
+     - 109.1 ps
+     - 87.8 ps
+     - 75.4 ps
+     - ``handoff_5``
 
 The hand-off writes these figures to ``swizzler_clock.txt`` beside the
 views. Both clocks must run while their reset is asserted, because every
@@ -340,15 +340,15 @@ partitions (Specification, Clock tree and power).
      - Top, VDD / VSS
      - Run
    * - sign-off, workload activity
-     - 35.3 mW a partition, 168.6 mW in all
+     - 35.3 mW a partition, 168.7 mW in all
      - 0.44% / 0.34%
-     - 1.60% / 1.67%
-     - ``partition_signoff_7``, ``top_signoff_9``
+     - 1.60% (worst rail)
+     - ``partition_signoff_7``, ``top_signoff_10``
    * - hand-off, vectorless activity
-     - 60.3 mW a partition, 280.4 mW in all
+     - 60.3 mW a partition, 278.3 mW in all
      - 0.72% / 0.54%
-     - 2.31% / 2.24%
-     - ``handoff_3``
+     - 2.16% / 2.09%
+     - ``handoff_5``
 
 All these figures are estimates, because the SRAMs' power is the
 specification's assumed 4 mW for each ``fakeram7_64x256`` and 2 mW for
@@ -356,8 +356,8 @@ each ``fakeregfile_64x64``, and the top draws each partition's current at
 its supply pins as one figure. The hand-off's vectorless activity (the
 timer's default input activity, propagated through the logic) asks 1.7
 times the workload's power, and the top's drop then exceeds its 2.0%
-share. Under it the drop at the partitions' pins is at most 11.95 mV
-(1.71%), so a cell inside a partition sees at most 11.95 + 5.06 = 17.0 mV
+share. Under it the drop at the partitions' pins is at most 11.87 mV
+(1.70%), so a cell inside a partition sees at most 11.87 + 5.06 = 16.9 mV
 (2.4%), within the 3% limit. The worst drop lies in the spine above the
 channel between partitions 1 and 2 and in that channel, near the clock
 pins.
@@ -368,7 +368,7 @@ pins.
 .. image:: images/swizzler_partition_ir_VDD.png
    :alt: drop on the partition's M1 rails, highest in the channel between the SRAM columns
 
-The maps show the VDD drop of run ``handoff_3`` on the top's M6 shapes
+The maps show the VDD drop of run ``handoff_5`` on the top's M6 shapes
 (the spine's straps and the partitions' supply pins) and on the
 partition's M1 rails. The VSS maps (``swizzler_ir_VSS.png``,
 ``swizzler_partition_ir_VSS.png``) stand beside them in ``doc/images``.
@@ -382,7 +382,7 @@ Global routing
 
 The hand-off routes each level's global-route database again with the
 flow's own layers and adjustments and reports the usage by layer. Neither
-level overflows, between the slot SRAMs or elsewhere (run ``handoff_3``).
+level overflows, between the slot SRAMs or elsewhere (run ``handoff_5``).
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +396,11 @@ level overflows, between the slot SRAMs or elsewhere (run ``handoff_3``).
      - M6
      - M7
    * - top
-     - 20.7%
-     - 9.5%
-     - 16.1%
-     - 4.9%
-     - 14.1%
+     - 21.0%
+     - 9.2%
+     - 15.8%
+     - 4.7%
+     - 13.2%
      - 0.2%
    * - partition
      - 42.4%
@@ -468,7 +468,7 @@ Timing at hand-off
 
 The hand-off times the top in both modes at every corner, on its own
 extracted layout and with the partitions by their Liberty views (run
-``handoff_3``, base revision). The figures rest on the partition's timing
+``handoff_5``, base revision). The figures rest on the partition's timing
 model and on the SRAMs' typical-only views, so they are estimates. Total
 negative slack is 0 ps in every row but the last.
 
@@ -482,36 +482,36 @@ negative slack is 0 ps in every row but the last.
      - Worst hold slack
    * - ``func``
      - SS
-     - +10.51 ps
-     - +0.36 ps
+     - +5.10 ps
+     - +27.74 ps
    * - ``func``
      - TT
-     - +108.27 ps
-     - +3.22 ps
+     - +143.05 ps
+     - +14.41 ps
    * - ``func``
      - FF
-     - +161.39 ps
-     - +2.78 ps
+     - +204.01 ps
+     - +0.66 ps
    * - ``shift``
      - SS
-     - +5,157.77 ps
-     - +27.16 ps
+     - +5,140.35 ps
+     - +31.49 ps
    * - ``shift``
      - TT
-     - +5,356.16 ps
-     - +16.67 ps
+     - +5,341.87 ps
+     - +17.80 ps
    * - ``shift``
      - FF
-     - +5,464.90 ps
-     - -1.08 ps
+     - +5,446.79 ps
+     - -1.22 ps
 
 The hold miss in ``shift`` at FF lies at the ``rf_grant_bank[2]`` pins of
-partitions 0 to 2 (worst -1.08 ps). The partition's view gives each
+partitions 0 and 1 (worst -1.22 ps). The partition's view gives each
 grant pin the hold arc of the registers' D pins, which scan shift
 deselects, so the view cannot show that no register captures a grant
 during shift. Flat timing across both levels, which sees the scan
-multiplexers under case analysis, finds +7.4 ps at FF in ``shift`` (run
-``checks_9``), and sign-off's slack item passes in both modes. The row is
+multiplexers under case analysis, finds +6.1 ps at FF in ``shift`` (run
+``checks_10``), and sign-off's slack item passes in both modes. The row is
 pessimism of the abstract, not a miss of the layout.
 
 Hand-off views
@@ -609,7 +609,7 @@ What the views leave out
   rest on its typical-only Liberty view with a 10% derate at every corner,
   so they are estimates. Paths inside the partitions rest on the
   partition's own timing model in the same way. Flat timing across both
-  levels is the project's own check (runs ``checks_9`` and ``checks_eco_2``).
+  levels is the project's own check (runs ``checks_10`` and ``checks_eco_3``).
 - The GDS holds the SRAMs (``fakeram7_64x256``, ``fakeregfile_64x64``) as
   empty cells, because the kit has no layout for them.
 - The LEF is an abstract. It blocks M1 to M7 over the whole die and holds

@@ -281,6 +281,14 @@ input straight through. Chains do not mix clock domains, and no chain ends
 on the first stage of a synchronizer. No chain is longer than 700 flops,
 and the chain count of each level is set from its synthesized flop count.
 
+Each chain takes a stripe of its domain's registers by place. In the top,
+the registers of a stripe are then taken together by the clock gate that
+drives them, each group in order of place: the return intake's entries
+are gated one by one and lie interleaved bit by bit, and an order by place
+alone hopped between gated branches at nearly every register, which cost
+1,815 hold buffers. The top's chains now cross between clock gates 54
+times. The partition's chains are ordered by place alone.
+
 A partition has eight chains, which allows up to 8 x 700 = 5,600 flops.
 The top adds seven ``clk`` chains and one ``pclk`` chain, which allow
 4,900 flops in the core domain, and passes the 32 partition chains to its
