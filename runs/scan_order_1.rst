@@ -167,3 +167,9 @@ that *Integration notes* explains; revision B reads +1.08 ps there. The
 vectorless drop of the top fell from 2.31% to 2.16% on VDD, and the
 global-route usage from 11.97% to 11.79%. The maps in doc/images were
 drawn again from this run.
+
+CI
+--
+
+``.ci/run`` ran once on a clean clone of 61c529c with an empty HOME and a
+bare PATH, alone on the machine: 11 steps passed, none failed, in 868 s.
