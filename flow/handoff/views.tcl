@@ -1,5 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $handoff_dir/../common/tied_outputs.tcl
+source $handoff_dir/../common/input_slew_limits.tcl
 
 set view $::env(VIEW)
 set out $::env(OUT)
@@ -48,6 +49,7 @@ puts [join $lines \n]
 
 write_timing_model -library_name swizzler_$view -cell_name swizzler $out/swizzler_$view.lib
 mark_tied_outputs $out/swizzler_$view.lib
+mark_input_slew_limits $out/swizzler_$view.lib
 
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/swizzler.lef

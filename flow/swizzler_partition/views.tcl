@@ -4,6 +4,7 @@ source $here/../common/extraction.tcl
 source $here/settings.tcl
 source $here/route_settings.tcl
 source $here/../common/tied_outputs.tcl
+source $here/../common/input_slew_limits.tcl
 
 set view $::env(VIEW)
 set out $::env(OUT)
@@ -53,6 +54,7 @@ if {$view eq "ss"} {
 write_timing_model -library_name swizzler_partition_$view -cell_name swizzler_partition \
   $out/swizzler_partition_$view.lib
 mark_tied_outputs $out/swizzler_partition_$view.lib
+mark_input_slew_limits $out/swizzler_partition_$view.lib
 
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/swizzler_partition.lef
