@@ -62,7 +62,7 @@ $(4)/views/swizzler_partition%: $(4)/views/final.v
 
 $$(HANDOFF_$(1)_OUT)/views.sum: $(3)/final/final.odb $$(HANDOFF_$(1)_PARTITION_VIEWS) handoff-force
 	$$(call handoff_stamp,$(3)/final/final.odb $$(HANDOFF_$(1)_PARTITION_VIEWS) $$(HANDOFF_FLOW)/views.tcl \
-	  $$(HANDOFF_FLOW)/timing.tcl flow/common/tied_outputs.tcl $$(HANDOFF_TOP_SCRIPTS) $$(wildcard constraints/swizzler_*.sdc))
+	  $$(HANDOFF_FLOW)/timing.tcl flow/common/tied_outputs.tcl flow/common/input_slew_limits.tcl $$(HANDOFF_TOP_SCRIPTS) $$(wildcard constraints/swizzler_*.sdc))
 
 $$(HANDOFF_$(1)_OUT)/views.sha256: $$(HANDOFF_$(1)_OUT)/views.sum $(3)/final/final.gds
 	@rm -f $$(HANDOFF_$(1)_OUT)/clock_*.txt

@@ -151,7 +151,7 @@ $(PARTITION_OUT)/final/final.gds: $(PARTITION_OUT)/final/final.odb
 # extraction, and the constraints by mode.
 PARTITION_VIEWS = $(PARTITION_OUT)/views
 $(PARTITION_VIEWS)/handoff.sum: $(PARTITION_OUT)/final/final.odb partition-force
-	$(call partition_stamp,$< $(PARTITION_FLOW)/views.tcl flow/common/tied_outputs.tcl flow/common/extraction.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+	$(call partition_stamp,$< $(PARTITION_FLOW)/views.tcl flow/common/tied_outputs.tcl flow/common/input_slew_limits.tcl flow/common/extraction.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
 
 $(PARTITION_VIEWS)/final.v: $(PARTITION_VIEWS)/handoff.sum
 	@cd $(CURDIR) && mkdir -p $(PARTITION_VIEWS) && for view in ss tt ff func shift; do \

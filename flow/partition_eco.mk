@@ -99,7 +99,7 @@ $(PARTITION_ECO_OUT)/final/final.gds: $(PARTITION_ECO_OUT)/final/final.odb
 
 PARTITION_ECO_VIEWS = $(PARTITION_ECO_OUT)/views
 $(PARTITION_ECO_VIEWS)/handoff.sum: $(PARTITION_ECO_OUT)/final/final.odb partition-force
-	$(call partition_stamp,$< $(PARTITION_FLOW)/views.tcl flow/common/tied_outputs.tcl flow/common/extraction.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
+	$(call partition_stamp,$< $(PARTITION_FLOW)/views.tcl flow/common/tied_outputs.tcl flow/common/input_slew_limits.tcl flow/common/extraction.tcl $(PARTITION_ROUTE_SCRIPTS) $(PARTITION_CONSTRAINTS))
 
 $(PARTITION_ECO_VIEWS)/final.v: $(PARTITION_ECO_VIEWS)/handoff.sum
 	@cd $(CURDIR) && mkdir -p $(PARTITION_ECO_VIEWS) && for view in ss tt ff func shift; do \
