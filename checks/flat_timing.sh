@@ -31,7 +31,9 @@ done
 # one sta session for each corner and mode
 negative=()
 missing=()
-printf "%-6s %-6s %12s %12s %12s %12s\n" corner mode setup_ps hold_ps unannotated partly >> "$report"
+over=()
+printf "%-6s %-6s %12s %12s %12s %12s %12s %12s %12s\n" corner mode setup_ps hold_ps unannotated partly \
+  max_slew max_cap max_fanout >> "$report"
 for corner in SS FF; do
   top_spef=FLAT_TOP_SPEF_$corner
   partition_spef=FLAT_PARTITION_SPEF_$corner
@@ -56,7 +58,17 @@ for corner in SS FF; do
     partly=$(awk '$1 == "FLAT" && $2 == "partly_annotated" { print $3 }' "$run/sta.log")
     [[ $none =~ ^[0-9]+$ && $partly =~ ^[0-9]+$ ]] || fail "cannot run: no annotation count at $corner $mode (see $run/sta.log)"
 
-    printf "%-6s %-6s %12s %12s %12s %12s\n" $corner $mode "$setup" "$hold" "$none" "$partly" >> "$report"
+    # the electrical limits, counted across the boundary
+    electrical=()
+    for kind in slew capacitance fanout; do
+      count=$(awk -v key="max_${kind}_violations" '$1 == "FLAT" && $2 == key { print $3 }' "$run/sta.log")
+      [[ $count =~ ^[0-9]+$ ]] || fail "cannot run: no max $kind count at $corner $mode (see $run/sta.log)"
+      electrical+=("$count")
+      [ "$count" -eq 0 ] || over+=("$count pins over the max $kind limit at $corner $mode")
+    done
+
+    printf "%-6s %-6s %12s %12s %12s %12s %12s %12s %12s\n" $corner $mode "$setup" "$hold" "$none" "$partly" \
+      "${electrical[@]}" >> "$report"
     [ $((none + partly)) -eq 0 ] || missing+=("$none loaded drivers without parasitics and $partly partly without at $corner $mode")
     [[ $setup == -* ]] && negative+=("setup $setup ps at $corner $mode")
     [[ $hold == -* ]] && negative+=("hold $hold ps at $corner $mode")
@@ -66,4 +78,5 @@ done
 # parasitics left out make every slack doubtful, so they count before the slack
 [ ${#missing[@]} -eq 0 ] || fail "parasitics missing: $(IFS=,; echo "${missing[*]}" | sed 's/,/, /g')"
 [ ${#negative[@]} -eq 0 ] || fail "negative slack: $(IFS=,; echo "${negative[*]}" | sed 's/,/, /g')"
+[ ${#over[@]} -eq 0 ] || fail "electrical: $(IFS=,; echo "${over[*]}" | sed 's/,/, /g')"
 echo "PASS flat-timing" | tee -a "$report"

@@ -97,3 +97,24 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $out/hold_paths.txt
 report_check_types -violators > $out/violators.txt
+
+# Electrical limits across the boundary: a net into a partition is judged here at the cells
+# behind the pin, which neither level sees alone. The maximum slew, capacitance and fanout
+# sections count; min capacitance, the lower end of the FF Liberty's tables, is listed in
+# violators.txt but not counted.
+set in [open $out/violators.txt]
+set section ""
+set counts [dict create slew 0 capacitance 0 fanout 0]
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^(max|min) [a-z ]+$} $line] || [regexp {^Group\s} $line]} {
+    # a section's heading: only the maximum slew, capacitance and fanout count
+    set section ""
+    regexp {^max (slew|capacitance|fanout)$} $line -> section
+  } elseif {$section ne "" && [regexp {\(VIOLATED\)$} $line]} {
+    dict incr counts $section
+  }
+}
+close $in
+foreach kind {slew capacitance fanout} {
+  puts "FLAT max_${kind}_violations [dict get $counts $kind]"
+}

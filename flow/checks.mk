@@ -8,7 +8,7 @@ CHECKS_PARTITION = $(CHECKS_LAYOUT)/swizzler_partition
 CHECKS_TOP = $(CHECKS_LAYOUT)/swizzler
 
 .PHONY: checks xcheck xcheck-bad scan-sim scan-sim-partition scan-sim-top scan-sim-bad \
-	targets targets-bad flat-timing flat-timing-bad flat-timing-unannotated-bad floorplan-top floorplan-top-bad port-stubs port-stubs-bad
+	targets targets-bad flat-timing flat-timing-bad flat-timing-unannotated-bad flat-timing-electrical-bad floorplan-top floorplan-top-bad port-stubs port-stubs-bad
 
 checks: xcheck scan-sim targets flat-timing floorplan-top port-stubs
 
@@ -95,6 +95,12 @@ flat-timing:
 flat-timing-bad:
 	@EXPECT="hold -" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_hold_uncertainty.sdc \
 	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-bad.log checks/flat_timing.sh $(CHECKS_OUT)/flat-timing-bad
+
+# A slew limit of 100 ps on the whole design must fail the electrical count, whatever the slack.
+flat-timing-electrical-bad:
+	@EXPECT="electrical:" $(flat_run) FLAT_OVERRIDE=tests/cases/flat_timing_slew_limit.sdc \
+	  checks/expect_fail.sh flat-timing $(CHECKS_OUT)/flat-timing-electrical-bad.log checks/flat_timing.sh \
+	  $(CHECKS_OUT)/flat-timing-electrical-bad
 
 # Without the parasitics of the return intake's nets, the check must fail on the loaded nets
 # that carry none, whatever the slack.
