@@ -57,15 +57,15 @@ tree.
      - FF
      - Source
    * - ``clk``
-     - 403.2 ps
-     - 302.0 ps
-     - 244.8 ps
-     - ``handoff_5``
+     - 408.5 ps
+     - 306.5 ps
+     - 248.8 ps
+     - ``handoff_6``
    * - ``pclk``
-     - 109.1 ps
-     - 87.8 ps
-     - 75.4 ps
-     - ``handoff_5``
+     - 110.8 ps
+     - 89.4 ps
+     - 76.9 ps
+     - ``handoff_6``
 
 The hand-off writes these figures to ``swizzler_clock.txt`` beside the
 views. Both clocks must run while their reset is asserted, because every
@@ -340,15 +340,15 @@ partitions (Specification, Clock tree and power).
      - Top, VDD / VSS
      - Run
    * - sign-off, workload activity
-     - 35.3 mW a partition, 168.7 mW in all
+     - 35.3 mW a partition, 168.9 mW in all
      - 0.44% / 0.34%
-     - 1.60% (worst rail)
-     - ``partition_signoff_7``, ``top_signoff_10``
+     - 1.61% (worst rail)
+     - ``clean_build_2``, ``top_signoff_11``
    * - hand-off, vectorless activity
-     - 60.3 mW a partition, 278.3 mW in all
+     - 60.3 mW a partition, 278.6 mW in all
      - 0.72% / 0.54%
-     - 2.16% / 2.09%
-     - ``handoff_5``
+     - 2.26% / 2.20%
+     - ``handoff_6``
 
 All these figures are estimates, because the SRAMs' power is the
 specification's assumed 4 mW for each ``fakeram7_64x256`` and 2 mW for
@@ -356,8 +356,8 @@ each ``fakeregfile_64x64``, and the top draws each partition's current at
 its supply pins as one figure. The hand-off's vectorless activity (the
 timer's default input activity, propagated through the logic) asks 1.7
 times the workload's power, and the top's drop then exceeds its 2.0%
-share. Under it the drop at the partitions' pins is at most 11.87 mV
-(1.70%), so a cell inside a partition sees at most 11.87 + 5.06 = 16.9 mV
+share. Under it the drop at the partitions' pins is at most 11.88 mV
+(1.70%), so a cell inside a partition sees at most 11.88 + 5.06 = 16.9 mV
 (2.4%), within the 3% limit. The worst drop lies in the spine above the
 channel between partitions 1 and 2 and in that channel, near the clock
 pins.
@@ -368,7 +368,7 @@ pins.
 .. image:: images/swizzler_partition_ir_VDD.png
    :alt: drop on the partition's M1 rails, highest in the channel between the SRAM columns
 
-The maps show the VDD drop of run ``handoff_5`` on the top's M6 shapes
+The maps show the VDD drop of run ``handoff_6`` on the top's M6 shapes
 (the spine's straps and the partitions' supply pins) and on the
 partition's M1 rails. The VSS maps (``swizzler_ir_VSS.png``,
 ``swizzler_partition_ir_VSS.png``) stand beside them in ``doc/images``.
@@ -382,7 +382,7 @@ Global routing
 
 The hand-off routes each level's global-route database again with the
 flow's own layers and adjustments and reports the usage by layer. Neither
-level overflows, between the slot SRAMs or elsewhere (run ``handoff_5``).
+level overflows, between the slot SRAMs or elsewhere (run ``handoff_6``).
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +396,11 @@ level overflows, between the slot SRAMs or elsewhere (run ``handoff_5``).
      - M6
      - M7
    * - top
-     - 21.0%
+     - 20.5%
      - 9.2%
-     - 15.8%
-     - 4.7%
-     - 13.2%
+     - 16.2%
+     - 4.9%
+     - 13.7%
      - 0.2%
    * - partition
      - 42.4%
@@ -468,7 +468,7 @@ Timing at hand-off
 
 The hand-off times the top in both modes at every corner, on its own
 extracted layout and with the partitions by their Liberty views (run
-``handoff_5``, base revision). The figures rest on the partition's timing
+``handoff_6``, base revision). The figures rest on the partition's timing
 model and on the SRAMs' typical-only views, so they are estimates. Total
 negative slack is 0 ps in every row but the last.
 
@@ -482,36 +482,36 @@ negative slack is 0 ps in every row but the last.
      - Worst hold slack
    * - ``func``
      - SS
-     - +5.10 ps
-     - +27.74 ps
+     - +10.29 ps
+     - +29.21 ps
    * - ``func``
      - TT
-     - +143.05 ps
-     - +14.41 ps
+     - +141.55 ps
+     - +16.05 ps
    * - ``func``
      - FF
-     - +204.01 ps
-     - +0.66 ps
+     - +213.87 ps
+     - +2.46 ps
    * - ``shift``
      - SS
-     - +5,140.35 ps
-     - +31.49 ps
+     - +5,129.94 ps
+     - +29.21 ps
    * - ``shift``
      - TT
-     - +5,341.87 ps
-     - +17.80 ps
+     - +5,324.13 ps
+     - +16.22 ps
    * - ``shift``
      - FF
-     - +5,446.79 ps
-     - -1.22 ps
+     - +5,425.86 ps
+     - -1.14 ps
 
-The hold miss in ``shift`` at FF lies at the ``rf_grant_bank[2]`` pins of
-partitions 0 and 1 (worst -1.22 ps). The partition's view gives each
+The hold miss in ``shift`` at FF lies at the ``rf_grant_bank[2]`` pin of
+partition 1 (-1.14 ps; partition 0's reads +1.03 ps). The partition's view gives each
 grant pin the hold arc of the registers' D pins, which scan shift
 deselects, so the view cannot show that no register captures a grant
 during shift. Flat timing across both levels, which sees the scan
-multiplexers under case analysis, finds +6.1 ps at FF in ``shift`` (run
-``checks_10``), and sign-off's slack item passes in both modes. The row is
+multiplexers under case analysis, finds +4.1 ps at FF in ``shift`` (run
+``checks_11``), and sign-off's slack item passes in both modes. The row is
 pessimism of the abstract, not a miss of the layout.
 
 Hand-off views
@@ -569,7 +569,17 @@ the top's views rest on it.
 
 Each Liberty view is written in a session with only its corner loaded,
 from the functional constraints without the input driver, because
-``write_timing_model`` folds the driver into every arc. The SDC of each
+``write_timing_model`` folds the driver into every arc. Each input pin
+of a Liberty view carries a ``max_transition``: the tightest Liberty limit
+of the cells that the pin drives, less the slew that the block's own wire
+from the pin adds before them at that corner, so that the level above
+judges the slew of its net at the pin, and not only at its driver. In the
+base revision's views (run ``handoff_6``, SS), 445 of the top's 474 driven
+inputs allow 300 ps or more. 29 allow less, down to 130.0 ps at
+``apb_paddr[5]``: the APB inputs, ``pclk``, ``presetn``, ``issue_valid``
+and 14 of the ``issue_data`` inputs, whose first buffer stands 77 to 107 um
+inside the die, a long-wire buffer of the top's repair in place of a buffer
+at the pin. The chip's driver of such a pin must meet its limit. The SDC of each
 mode is the committed constraints as read on the routed layout, so each
 port delay names the register clock pin nearest the mean arrival
 (``-reference_pin``) and the SDC is read with the netlist. The SPEF is
@@ -609,7 +619,7 @@ What the views leave out
   rest on its typical-only Liberty view with a 10% derate at every corner,
   so they are estimates. Paths inside the partitions rest on the
   partition's own timing model in the same way. Flat timing across both
-  levels is the project's own check (runs ``checks_10`` and ``checks_eco_3``).
+  levels is the project's own check (run ``checks_11``).
 - The GDS holds the SRAMs (``fakeram7_64x256``, ``fakeregfile_64x64``) as
   empty cells, because the kit has no layout for them.
 - The LEF is an abstract. It blocks M1 to M7 over the whole die and holds

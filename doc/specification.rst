@@ -786,6 +786,19 @@ load. Partition loads are 4 fF on ``rf_wr_*`` and 6 fF elsewhere. The
 spine registers sit directly above their partition, so the 450 ps split
 leaves short wires on both sides.
 
+The partition's slew limit at its input pins is that of the cells behind
+them. Each input pin of the partition's timing models carries a
+``max_transition`` equal to the tightest Liberty limit of the cells that
+the pin drives, 320 ps for every cell of the kit, less the slew that the
+partition's wire from the pin adds before them, measured at each corner
+on that corner's extracted wires. At SS that wire adds at most 5.1 ps on
+a ``beat_data`` pin, 8.7 ps on ``rst_n``, 16.1 ps on ``scan_en`` and
+33.6 ps on ``clk``, so the limits lie between 286.4 and 319.8 ps. Without
+a limit at the pin the top judged a net into a partition only at its
+driver, and flat timing read 336.9, 335.9 and 326.2 ps at the first cells
+behind three ``beat_data`` pins of partition 0 (``checks_10``), where the
+top's own wire of about 37 fF from an ``INVx2`` added 31 ps.
+
 Timing-critical paths
 ---------------------
 

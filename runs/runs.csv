@@ -88,3 +88,9 @@ top_eco_signoff_3,swizzler_eco,whole sign-off of the final of top_eco_b_4 (OPEN:
 checks_10,both,make checks on the final of scan_order_1,5.1,not read,0.7,0,not run,not read,scan_order_1.rst
 checks_eco_3,swizzler_eco,make checks-eco on top_eco_b_4 and the late change of clean_build_1,5.1,not read,0.8,0,not run,not read,scan_order_1.rst
 handoff_5,both,make -j3 handoff on scan_order_1 and top_eco_b_4,5.1,0.0,-1.2 (shift FF; view pessimism),0,not run,not read,scan_order_1.rst
+clean_build_2,both,make -j4 signoff from an empty folder at dcca3b9 with the partition's input slew limits (partitions PASS; tops OPEN on the tool row; base flat timing hold -0.6 ps at FF); exit 2 after 13456 s,10.2,0.0,2.3,0,pass,2915,clean_build_2.rst
+top_signoff_11,swizzler,whole sign-off of the final of clean_build_2 (OPEN: port_buffers tool row only),10.2,0.0,2.3,0,pass,2915,clean_build_2.rst
+top_eco_signoff_4,swizzler_eco,whole sign-off of the final of clean_build_2 revision B (no top ECO needed; OPEN: port_buffers tool row only),10.2,0.0,4.1,0,pass,2915,clean_build_2.rst
+checks_11,both,flat timing of 9ba8edb on clean_build_2 (base FAIL hold -0.6 ps at FF func; revision B PASS; no pin over a slew cap or fanout limit),0.1,not read,-0.6,not read,not run,not read,clean_build_2.rst
+flat_electrical_1,swizzler,flat timing of 9ba8edb on scan_order_1 (FAIL: 3 pins over the max slew limit at SS in both modes) and make flat-timing-electrical-bad (fails as it must),5.1,not read,0.7,not read,not run,not read,clean_build_2.rst
+handoff_6,both,make -j3 handoff on clean_build_2 (561 s),10.3,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,clean_build_2.rst

@@ -2,35 +2,35 @@ name,figure,value
 swizzler,bench_beats_per_cycle,1
 swizzler,bench_return_to_write_cycles,11
 swizzler,bench_single_partition_beats_per_cycle,0.7273
-swizzler,cell_area_um2,2907
+swizzler,cell_area_um2,2915.04
 swizzler,core_area_um2,111858
 swizzler,die_area_um2,114060
 swizzler,excepted_endpoints,848
 swizzler,exceptions,11
-swizzler,hold_slack_ns,0.00067
+swizzler,hold_slack_ns,0.002326
 swizzler,max_delays_ns,10.893
 swizzler,period_ns,0.893
-swizzler,power_mw,168.73
-swizzler,setup_slack_ns,0.005099
+swizzler,power_mw,168.927
+swizzler,setup_slack_ns,0.010155
 swizzler,synth_cells,12904
 swizzler,timed_endpoints,29730
-swizzler,wire_length_um,317099
+swizzler,wire_length_um,320200
 swizzler_eco,bench_beats_per_cycle,1
 swizzler_eco,bench_return_to_write_cycles,11
 swizzler_eco,bench_single_partition_beats_per_cycle,0.7273
-swizzler_eco,cell_area_um2,2907
+swizzler_eco,cell_area_um2,2915.04
 swizzler_eco,core_area_um2,111858
 swizzler_eco,die_area_um2,114060
 swizzler_eco,excepted_endpoints,848
 swizzler_eco,exceptions,11
-swizzler_eco,hold_slack_ns,0.002963
+swizzler_eco,hold_slack_ns,0.004142
 swizzler_eco,max_delays_ns,10.893
 swizzler_eco,period_ns,0.893
-swizzler_eco,power_mw,168.536
-swizzler_eco,setup_slack_ns,0.005099
+swizzler_eco,power_mw,168.733
+swizzler_eco,setup_slack_ns,0.010155
 swizzler_eco,synth_cells,12904
 swizzler_eco,timed_endpoints,29730
-swizzler_eco,wire_length_um,317099
+swizzler_eco,wire_length_um,320200
 swizzler_partition,bench_beats_per_cycle,1
 swizzler_partition,bench_return_to_write_cycles,11
 swizzler_partition,bench_single_partition_beats_per_cycle,0.7273
