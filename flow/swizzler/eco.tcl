@@ -58,6 +58,11 @@ set eco_slew_sizes {4 5 6 8 10 12 16}
 # hold margin and setup margin of the swaps, in ps
 set eco_hold_margin 2
 set eco_setup_margin 5
+# Hold at a partition's pin is read here from the partition's view, and flat timing reads it a
+# few ps worse (specification, Port budgets): rf_grant_bank[6] into u_partition_1 read -0.6 ps
+# flat at FF, 2.9 ps under the top's own figure (clean_build_2). A partition's capture is
+# therefore mended below the margin plus 4 ps for that difference.
+set eco_partition_hold_margin [expr {$eco_hold_margin + 4}]
 
 # Hold left at FF after the swaps is mended by a delay cell in front of the endpoint's pin,
 # to this margin, in ps. An endpoint with less than setup_guard of setup slack at SS is left
@@ -163,11 +168,12 @@ switch $::env(ECO_STEP) {
     set faster {R L L SL}
     set captures 0
     foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
-        -slack_max $eco_hold_margin] {
+        -slack_max $eco_partition_hold_margin] {
       set pin [get_property $end endpoint]
       if {[get_property $pin is_port]} continue
       set partition [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {![[$partition getMaster] isBlock]} continue
+      # the SRAMs are blocks too, with a clock pin of another name
+      if {[[$partition getMaster] getName] ne "swizzler_partition"} continue
       set clock [[$partition findITerm clk] getNet]
       if {[llength [$clock getITerms]] != 2} continue
       set driver [$clock getFirstOutput]
