@@ -776,7 +776,12 @@ The margin holds only while the top's tree clocks the four partition pins
 alike. In ``rebuild_3`` partition 1's pin came 3.2 ps later than
 partition 0's, and the top read -0.89 ps on ``u_partition_1/rf_grant_bank[2]``
 at FF. The top's ECO then makes the buffer that clocks that partition
-alone one threshold voltage faster, which left +2.25 ps.
+alone one threshold voltage faster, which left +2.25 ps. The ECO reads
+the partition's pin through its view, so it does this below its hold
+margin of 2 ps plus 4 ps for the flat difference: with the margin alone,
+``clean_build_2``'s top read +2.33 ps on ``u_partition_1/rf_grant_bank[6]``
+and flat timing -0.6 ps; with both, the buffers of partitions 0 and 1
+went faster and flat timing read +0.6 ps (``eco_margin_1``).
 
 The stub's wire costs under 1 ps. On M3, the worse of its two layers,
 the platform's estimates of 36.3 ohm and 0.154 fF per um give 182 ohm and

@@ -94,3 +94,7 @@ top_eco_signoff_4,swizzler_eco,whole sign-off of the final of clean_build_2 revi
 checks_11,both,flat timing of 9ba8edb on clean_build_2 (base FAIL hold -0.6 ps at FF func; revision B PASS; no pin over a slew cap or fanout limit),0.1,not read,-0.6,not read,not run,not read,clean_build_2.rst
 flat_electrical_1,swizzler,flat timing of 9ba8edb on scan_order_1 (FAIL: 3 pins over the max slew limit at SS in both modes) and make flat-timing-electrical-bad (fails as it must),5.1,not read,0.7,not read,not run,not read,clean_build_2.rst
 handoff_6,both,make -j3 handoff on clean_build_2 (561 s),10.3,0.0,-1.1 (shift FF; view pessimism),0,not run,not read,clean_build_2.rst
+eco_margin_1,swizzler,top ECO stage onward at a6035c7 on a copy of clean_build_2 (partition capture margin 2 + 4 ps: partitions 0 and 1 clock buffers SLVT),10.2,0.0,4.1,0,not run,2915,eco_margin_1.rst
+top_signoff_12,swizzler,whole sign-off of the final of eco_margin_1 (OPEN: port_buffers tool row only; lock not applicable),10.2,0.0,4.1,0,pass,2915,eco_margin_1.rst
+top_eco_signoff_5,swizzler_eco,whole sign-off of the final of eco_margin_1 revision B (OPEN: port_buffers tool row only; lock not applicable),10.2,0.0,4.1,0,pass,2915,eco_margin_1.rst
+checks_12,both,make -k checks checks-eco on eco_margin_1 (all pass; flat base hold +0.6 ps at FF),1.6,not read,0.6,0,not run,not read,eco_margin_1.rst

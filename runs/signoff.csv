@@ -7,10 +7,10 @@ swizzler,core_area_um2,111858
 swizzler,die_area_um2,114060
 swizzler,excepted_endpoints,848
 swizzler,exceptions,11
-swizzler,hold_slack_ns,0.002326
+swizzler,hold_slack_ns,0.004142
 swizzler,max_delays_ns,10.893
 swizzler,period_ns,0.893
-swizzler,power_mw,168.927
+swizzler,power_mw,168.928
 swizzler,setup_slack_ns,0.010155
 swizzler,synth_cells,12904
 swizzler,timed_endpoints,29730
@@ -26,7 +26,7 @@ swizzler_eco,exceptions,11
 swizzler_eco,hold_slack_ns,0.004142
 swizzler_eco,max_delays_ns,10.893
 swizzler_eco,period_ns,0.893
-swizzler_eco,power_mw,168.733
+swizzler_eco,power_mw,168.735
 swizzler_eco,setup_slack_ns,0.010155
 swizzler_eco,synth_cells,12904
 swizzler_eco,timed_endpoints,29730
