@@ -64,3 +64,9 @@ simulation, the scan shift simulation through every chain, the targets
 The hand-off views were not built again on these tops: ``handoff_6``
 stands, on ``clean_build_2``'s tops, which differ from these in the
 threshold voltage of one clock buffer of the base top.
+
+CI
+--
+
+``.ci/run`` ran once on a clean clone of f02622a with an empty HOME and a
+bare PATH: 11 steps passed, none failed, in 756 s.

@@ -98,3 +98,4 @@ eco_margin_1,swizzler,top ECO stage onward at a6035c7 on a copy of clean_build_2
 top_signoff_12,swizzler,whole sign-off of the final of eco_margin_1 (OPEN: port_buffers tool row only; lock not applicable),10.2,0.0,4.1,0,pass,2915,eco_margin_1.rst
 top_eco_signoff_5,swizzler_eco,whole sign-off of the final of eco_margin_1 revision B (OPEN: port_buffers tool row only; lock not applicable),10.2,0.0,4.1,0,pass,2915,eco_margin_1.rst
 checks_12,both,make -k checks checks-eco on eco_margin_1 (all pass; flat base hold +0.6 ps at FF),1.6,not read,0.6,0,not run,not read,eco_margin_1.rst
+ci_f02622a,both,.ci/run on a clean clone of f02622a (11 passed; 756 s),not read,not read,not read,not read,not run,not read,eco_margin_1.rst
