@@ -60,12 +60,12 @@ tree.
      - 408.5 ps
      - 306.5 ps
      - 248.8 ps
-     - ``handoff_6``
+     - ``handoff_7``
    * - ``pclk``
      - 110.8 ps
      - 89.4 ps
      - 76.9 ps
-     - ``handoff_6``
+     - ``handoff_7``
 
 The hand-off writes these figures to ``swizzler_clock.txt`` beside the
 views. Both clocks must run while their reset is asserted, because every
@@ -343,12 +343,12 @@ partitions (Specification, Clock tree and power).
      - 35.3 mW a partition, 168.9 mW in all
      - 0.44% / 0.34%
      - 1.61% (worst rail)
-     - ``clean_build_2``, ``top_signoff_11``
+     - ``clean_build_3``, ``top_signoff_13``
    * - hand-off, vectorless activity
      - 60.3 mW a partition, 278.6 mW in all
      - 0.72% / 0.54%
      - 2.26% / 2.20%
-     - ``handoff_6``
+     - ``handoff_7``
 
 All these figures are estimates, because the SRAMs' power is the
 specification's assumed 4 mW for each ``fakeram7_64x256`` and 2 mW for
@@ -368,7 +368,7 @@ pins.
 .. image:: images/swizzler_partition_ir_VDD.png
    :alt: drop on the partition's M1 rails, highest in the channel between the SRAM columns
 
-The maps show the VDD drop of run ``handoff_6`` on the top's M6 shapes
+The maps show the VDD drop of run ``handoff_7`` on the top's M6 shapes
 (the spine's straps and the partitions' supply pins) and on the
 partition's M1 rails. The VSS maps (``swizzler_ir_VSS.png``,
 ``swizzler_partition_ir_VSS.png``) stand beside them in ``doc/images``.
@@ -382,7 +382,7 @@ Global routing
 
 The hand-off routes each level's global-route database again with the
 flow's own layers and adjustments and reports the usage by layer. Neither
-level overflows, between the slot SRAMs or elsewhere (run ``handoff_6``).
+level overflows, between the slot SRAMs or elsewhere (run ``handoff_7``).
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +468,9 @@ Timing at hand-off
 
 The hand-off times the top in both modes at every corner, on its own
 extracted layout and with the partitions by their Liberty views (run
-``handoff_6``, base revision). The figures rest on the partition's timing
+``handoff_7``, base revision). The figures rest on the partition's timing
 model and on the SRAMs' typical-only views, so they are estimates. Total
-negative slack is 0 ps in every row but the last.
+negative slack is 0 ps in every row.
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ negative slack is 0 ps in every row but the last.
    * - ``func``
      - FF
      - +213.87 ps
-     - +2.46 ps
+     - +4.14 ps
    * - ``shift``
      - SS
      - +5,129.94 ps
@@ -503,16 +503,18 @@ negative slack is 0 ps in every row but the last.
    * - ``shift``
      - FF
      - +5,425.86 ps
-     - -1.14 ps
+     - +1.02 ps
 
-The hold miss in ``shift`` at FF lies at the ``rf_grant_bank[2]`` pin of
-partition 1 (-1.14 ps; partition 0's reads +1.03 ps). The partition's view gives each
+Every row passes. The worst hold in ``shift`` at FF lies at
+``u_partition_0/rf_grant_bank[2]`` (+1.02 ps; partition 1's reads
++1.89 ps). The partition's view gives each
 grant pin the hold arc of the registers' D pins, which scan shift
-deselects, so the view cannot show that no register captures a grant
-during shift. Flat timing across both levels, which sees the scan
-multiplexers under case analysis, finds +4.1 ps at FF in ``shift`` (run
-``checks_11``), and sign-off's slack item passes in both modes. The row is
-pessimism of the abstract, not a miss of the layout.
+deselects, so the view reads that row more pessimistically than the
+layout: flat timing across both levels, which sees the scan multiplexers
+under case analysis, finds +4.1 ps at FF in ``shift`` (run ``checks_13``).
+Before the top's ECO allowed for the flat difference at these pins, the
+row read -1.14 ps at ``u_partition_1/rf_grant_bank[2]`` (run
+``handoff_6``).
 
 Hand-off views
 --------------
@@ -574,7 +576,7 @@ of a Liberty view carries a ``max_transition``: the tightest Liberty limit
 of the cells that the pin drives, less the slew that the block's own wire
 from the pin adds before them at that corner, so that the level above
 judges the slew of its net at the pin, and not only at its driver. In the
-base revision's views (run ``handoff_6``, SS), 445 of the top's 474 driven
+base revision's views (run ``handoff_7``, SS), 445 of the top's 474 driven
 inputs allow 300 ps or more. 29 allow less, down to 130.0 ps at
 ``apb_paddr[5]``: the APB inputs, ``pclk``, ``presetn``, ``issue_valid``
 and 14 of the ``issue_data`` inputs, whose first buffer stands 77 to 107 um
@@ -619,7 +621,7 @@ What the views leave out
   rest on its typical-only Liberty view with a 10% derate at every corner,
   so they are estimates. Paths inside the partitions rest on the
   partition's own timing model in the same way. Flat timing across both
-  levels is the project's own check (run ``checks_11``).
+  levels is the project's own check (run ``checks_13``).
 - The GDS holds the SRAMs (``fakeram7_64x256``, ``fakeregfile_64x64``) as
   empty cells, because the kit has no layout for them.
 - The LEF is an abstract. It blocks M1 to M7 over the whole die and holds

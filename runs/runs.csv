@@ -99,3 +99,11 @@ top_signoff_12,swizzler,whole sign-off of the final of eco_margin_1 (OPEN: port_
 top_eco_signoff_5,swizzler_eco,whole sign-off of the final of eco_margin_1 revision B (OPEN: port_buffers tool row only; lock not applicable),10.2,0.0,4.1,0,pass,2915,eco_margin_1.rst
 checks_12,both,make -k checks checks-eco on eco_margin_1 (all pass; flat base hold +0.6 ps at FF),1.6,not read,0.6,0,not run,not read,eco_margin_1.rst
 ci_f02622a,both,.ci/run on a clean clone of f02622a (11 passed; 756 s),not read,not read,not read,not read,not run,not read,eco_margin_1.rst
+ci_5a55e24,both,.ci/run on a clean clone of 5a55e24 on a new machine (11 passed; 778 s),not read,not read,not read,not read,not run,not read,clean_build_3.rst
+clean_build_3,both,make -j4 signoff from an empty folder at 5a55e24 (partitions PASS; tops OPEN on the tool row alone; every own check passes); exit 0 after 12265 s,10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
+top_signoff_13,swizzler,whole sign-off of the final of clean_build_3 (OPEN: port_buffers tool row only),10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
+top_eco_signoff_6,swizzler_eco,whole sign-off of the final of clean_build_3 revision B (no top ECO needed; OPEN: port_buffers tool row only),10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
+checks_13,both,make checks checks-eco run by make signoff on clean_build_3 (all pass; flat base setup +1.6 ps at SS and hold +0.6 ps at FF),1.6,not read,0.6,0,not run,not read,clean_build_3.rst
+handoff_7,both,make -j3 handoff on clean_build_3 (538 s; every timing row passes; shift FF hold +1.02 ps),10.3,0.0,1.0,0,not run,not read,clean_build_3.rst
+eco_marker_trace_1,swizzler_partition_eco,flow/eco/trace_markers.tcl on clean_build_3's late change: both M2 corner markers stand against RECT patches of held nets that the obstruction step does not read,not read,not read,not read,not read,not run,not read,clean_build_3.rst
+release_3,both,signoff run --release on the four configurations of clean_build_3 (partitions PASS; tops FAIL on the port_buffers tool item alone),10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
