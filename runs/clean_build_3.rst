@@ -203,3 +203,7 @@ CI
 ``ci_5a55e24``: ``.ci/run`` on a clean clone of 5a55e24 with an empty HOME
 and a bare PATH, on this machine: 11 steps passed, none failed, in 778 s,
 while the build above ran beside it.
+
+``ci_a125063``: the same on a clean clone of a125063, the commit that
+records this run: 11 steps passed, none failed, in 801 s, with nothing
+else running.

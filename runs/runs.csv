@@ -107,3 +107,4 @@ checks_13,both,make checks checks-eco run by make signoff on clean_build_3 (all 
 handoff_7,both,make -j3 handoff on clean_build_3 (538 s; every timing row passes; shift FF hold +1.02 ps),10.3,0.0,1.0,0,not run,not read,clean_build_3.rst
 eco_marker_trace_1,swizzler_partition_eco,flow/eco/trace_markers.tcl on clean_build_3's late change: both M2 corner markers stand against RECT patches of held nets that the obstruction step does not read,not read,not read,not read,not read,not run,not read,clean_build_3.rst
 release_3,both,signoff run --release on the four configurations of clean_build_3 (partitions PASS; tops FAIL on the port_buffers tool item alone),10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
+ci_a125063,both,.ci/run on a clean clone of a125063 (11 passed; 801 s),not read,not read,not read,not read,not run,not read,clean_build_3.rst
