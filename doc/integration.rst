@@ -69,7 +69,9 @@ tree.
 
 The hand-off writes these figures to ``swizzler_clock.txt`` beside the
 views. Both clocks must run while their reset is asserted, because every
-flop other than the reset synchronizers resets on a clock edge.
+flop other than the reset synchronizers resets on a clock edge. ``pclk``
+may stop while ``presetn`` is high. The core domain runs on, and an error
+event waits until ``pclk`` runs again.
 
 Port budgets
 ------------
@@ -184,7 +186,8 @@ overlap those of an unfinished gather of the same warp. The block gives
 no completion signal, and a gather is finished once its slot has written
 row 3 on all four write ports of its partition. ``issue_ready`` stays low
 while the core domain is in reset, while CONTROL.ISSUE_ENABLE is 0, and
-while no slot in the target partition or not enough tags are free.
+while both entries of the intake are full. An instruction waits there
+until enough tags and a slot in its partition are free.
 
 Scan
 ----

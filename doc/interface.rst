@@ -79,7 +79,9 @@ Bits         Field          Meaning
 ============ ============== ===================================================
 
 A gather writes the four components to registers *d*, *d* + 1, *d* + 2 and
-*d* + 3, counted modulo 256, of sub-partition *p*.
+*d* + 3, counted modulo 256, of sub-partition *p*. ``issue_valid`` may
+fall, and ``issue_data`` change, before the transfer; only a transferred
+word is taken.
 
 Sub-request word
 ----------------
@@ -98,7 +100,9 @@ A plain Gather4 sends one sub-request, which returns all four texels. An
 offset-array gather sends four sub-requests in the order of their texel
 field, each with its own tag, and each returns one texel. Sub-requests of
 one instruction are sent in consecutive transfers on ``tex_req_``; the
-instruction that follows sends nothing before the last of them.
+instruction that follows sends nothing before the last of them. Once
+``tex_req_valid`` is high it stays high, with ``tex_req_data`` unchanged,
+until the transfer or a core reset.
 
 Return beats
 ------------
@@ -195,7 +199,9 @@ Reset
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through
 two-flop synchronizers. Each must be held for at least two cycles of its
-clock with the clock running, so that every register sees it. ``rst_n`` must be asserted together with the reset
+clock with the clock running, so that every register sees it. Each reset
+ends at the second rising edge of its clock after its input rises, and the
+logic runs from the next edge. ``rst_n`` must be asserted together with the reset
 of the texture unit's and the register file's sides of their interfaces.
 
 The logic behind the synchronizers resets synchronously, so outputs follow
@@ -213,7 +219,8 @@ is taken in its first access-phase cycle after the reset ends, and then
 ends as any other transfer.
 An APB reset returns the APB registers to their reset values and leaves
 traffic running. CONTROL then reads its reset value, so both enables become
-1 in the core domain a few cycles later.
+1 in the core domain a few cycles later. A drop's error event that has not
+reached the APB side when a reset of either domain comes can be lost.
 
 In ``scan_mode`` each reset synchronizer passes its reset input straight
 through.
@@ -229,10 +236,10 @@ Offset Name           Access Reset      Fields
 ====== ============== ====== ========== ======================================================
 0x000  ID             RO     0x54520001 block identity and revision
 0x004  CONTROL        RW     0x3        bit 0 ISSUE_ENABLE: 0 holds ``issue_ready`` low; bit 1 COUNT_ENABLE: 0 stops the performance counters
-0x008  STATUS         RO     0x1        bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no instruction waiting, no live tag and no busy slot
+0x008  STATUS         RO     0x1        bit 0 CORE_RESET: the core domain is in reset; bit 1 IDLE: no instruction taken and waiting, no live tag, no busy slot and no beat in the return FIFO
 0x00C  ERROR          W1C    0x0        bit 0 DEAD_TAG: a return beat for a tag that was not live was dropped
 0x010  ERROR_TAG      RO     0x0        bits 5:0: the tag of a dropped beat, taken when DEAD_TAG was set from 0
-0x020  BEAT_COUNT     RO*    0x0        return beats accepted, wrapping
+0x020  BEAT_COUNT     RO*    0x0        return beats taken on ``tex_ret_``, dropped beats included, wrapping
 0x024  GATHER_COUNT   RO*    0x0        instructions accepted, wrapping
 0x028  LIVE_TAGS_LO   RO*    0x0        live bits of tags 31 to 0
 0x02C  LIVE_TAGS_HI   RO*    0x0        live bits of tags 63 to 32
@@ -250,9 +257,9 @@ is not touched. The APB side learns of a core reset through a synchronizer
 (STATUS.CORE_RESET), so a read in the first four ``pclk`` cycles after a
 core reset ends can still end with ``apb_pslverr``. Every other access ends in its first access-phase cycle
 with ``apb_pslverr`` low. An access to an offset not listed ends with
-``apb_pslverr`` high. INSPECT_LO reads the payload of the tag's most recent
-allocation, and is undefined for a tag that was never allocated since
-the core reset.
+``apb_pslverr`` high. INSPECT_LO and bits 22:0 of INSPECT_HI read the
+payload of the tag's most recent allocation, and are undefined for a tag
+that was never allocated since the core reset.
 
 DEAD_TAG is set from the core domain and cleared by writing 1 to it. When a
 set and a clear meet in one ``pclk`` cycle, the bit stays set. ERROR_TAG
@@ -261,7 +268,9 @@ shows one of them; which one is free.
 
 STATUS bits, CONTROL's effect and the error event cross between the clocks
 through synchronizers, so each takes effect two to four cycles of the
-receiving clock after it changes.
+receiving clock after it changes. An error event that comes while the one
+before it is still crossing waits for its handshake, and takes effect up to
+nine ``pclk`` and eight ``clk`` cycles after its beat.
 
 Partition ports
 ---------------
@@ -331,7 +340,7 @@ grants that differ between ports                 each port advances on its own g
 a return for a tag after its last beat           dropped, credit returned, DEAD_TAG set
 a tag freed and allocated again                  allowed from the cycle after its last beat; later returns belong to the new sub-request
 a slot freed and allocated again                 allowed from the cycle after its ``slot_free_valid`` pulse reaches the top
-all 64 tags live, or every slot of the           the instruction waits with ``issue_ready`` low until enough tags (one or four) and a slot in its partition are free
+all 64 tags live, or every slot of the           the instruction waits in the intake until enough tags (one or four) and a slot in its partition are free; the intake takes one more instruction and then holds ``issue_ready`` low
 target partition busy
 APB read of a core-domain register during a      ends with ``apb_pslverr``; the core domain is not touched
 core reset

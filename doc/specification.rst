@@ -209,11 +209,15 @@ Clocks
      - 10 ns
      - APB registers and their synchronizers, top level only
 
-The two clocks are asynchronous. Static control bits cross through
-two-flop synchronizers and events cross as toggles. A read of a
-core-domain register crosses by a request and acknowledge handshake, with
-the read data held stable in a register while the acknowledge is
-synchronized. Synchronizers and clock gates are instantiated as wrappers
+The two clocks are asynchronous. ``clk`` may run slower than in ``func``,
+but an APB reset alone needs ``clk`` at least three times as fast as
+``pclk``. With a slower ``clk``, the first core-domain read after the reset
+can return the value of the read that the reset cut off. Static control
+bits cross through two-flop synchronizers. The error event crosses by a
+request and acknowledge handshake, and events that come while one is in
+flight merge into one. A read of a core-domain register crosses by a
+request and acknowledge handshake too, with the read data held stable in a
+register while the acknowledge is synchronized. Synchronizers and clock gates are instantiated as wrappers
 (``clock_gate`` around an ASAP7 ICG cell).
 
 Resets
@@ -243,8 +247,9 @@ the core domain.
 An APB reset alone returns the APB registers to their reset values and
 leaves traffic running. CONTROL's reset value enables issue and counting,
 and the core domain sees it two to four cycles later. The read handshake
-must recover from a reset of either side, so that accesses after either
-reset end as *Interface* gives in section APB registers.
+recovers from a reset of either side, within the clock ratio that section
+Clocks sets for an APB reset, so that accesses after either reset end as
+*Interface* gives in section APB registers.
 
 The port behaviour during each reset is given in *Interface*, section
 Reset.
@@ -299,8 +304,10 @@ Latency
 
 The specification bounds the time from the cycle in which the last beat
 of a gather is valid on ``tex_ret_*`` to the cycle in which the first
-``rf_wr_valid`` of its slot rises, without contention, at 12 cycles. The
-design takes 11:
+``rf_wr_valid`` of its slot rises, without contention, at 12 cycles.
+Without contention means with no other beat, the gather's own included, in
+the return FIFO, the spine or the partition's queue and merge when the last
+beat arrives. The design takes 11:
 
 .. list-table::
    :header-rows: 1
@@ -949,8 +956,8 @@ Figures measured by the testbench
    * - ``return_to_write_cycles``
      - 12 or less
      - ``test=latency``. The largest count over its gathers, without
-       contention, from the cycle the last beat is valid on ``tex_ret_*``
-       to the cycle its slot's first ``rf_wr_valid`` rises. Only this run
-       prints it.
+       contention as section Latency defines it, from the cycle the last
+       beat is valid on ``tex_ret_*`` to the cycle its slot's first
+       ``rf_wr_valid`` rises. Only this run prints it.
 
 Sign-off records each figure under its name with ``bench_`` in front.
