@@ -12,9 +12,9 @@ CHECKS_ECO_TOP_START ?= $(CHECKS_TOP)
 override CHECKS_ECO_THREADS := 3
 
 .PHONY: checks-eco xcheck-eco xcheck-eco-bad scan-sim-eco scan-sim-eco-partition scan-sim-eco-top \
-	targets-eco targets-eco-bad flat-timing-eco port-stubs-eco
+	targets-eco targets-eco-bad flat-timing-eco port-stubs-eco frozen-macros-eco frozen-macros-eco-bad
 
-checks-eco: xcheck-eco scan-sim-eco targets-eco flat-timing-eco port-stubs-eco
+checks-eco: xcheck-eco scan-sim-eco targets-eco flat-timing-eco port-stubs-eco frozen-macros-eco frozen-macros-eco-bad
 
 # four-state reset simulation of the patched RTL
 # The late change removes the drain's last-row registers, which the testbench then leaves out.
@@ -74,3 +74,25 @@ port-stubs-eco:
 	@mkdir -p $(CHECKS_ECO_OUT)/port-stubs
 	@checks/port_stubs.py $(CHECKS_ECO_TOP)/final/final.v $(CHECKS_ECO_PARTITION)/views/final.v \
 	  $(CHECKS_ECO_OUT)/port-stubs/report.txt
+
+# The late change's macros stay where the base partition's final layout has them, which
+# sign-off's frozen check of the partition does not hold.
+FROZEN_MACROS_START ?= $(CHECKS_ECO_PARTITION_START)/final/final.odb
+FROZEN_MACROS_DB ?= $(CHECKS_ECO_PARTITION)/final/final.odb
+frozen_macros_check = $(OPENROAD) -no_init -no_splash -exit -threads 1 checks/frozen_macros.tcl
+
+frozen-macros-eco:
+	@mkdir -p $(CHECKS_ECO_OUT)
+	@FROZEN_START=$(FROZEN_MACROS_START) FROZEN_DB=$(FROZEN_MACROS_DB) $(frozen_macros_check) \
+	  > $(CHECKS_ECO_OUT)/frozen-macros.log 2>&1 || { cat $(CHECKS_ECO_OUT)/frozen-macros.log; exit 1; }
+	@grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_ECO_OUT)/frozen-macros.log
+
+# The case is a copy of the checked database with the slot SRAM of texel 1 moved one row up.
+frozen-macros-eco-bad:
+	@mkdir -p $(CHECKS_ECO_OUT)/frozen-macros-bad
+	@CASE_IN=$(FROZEN_MACROS_DB) CASE_OUT=$(CHECKS_ECO_OUT)/frozen-macros-bad/moved.odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 tests/cases/slot_ram_moved.tcl \
+	  > $(CHECKS_ECO_OUT)/frozen-macros-bad/case.log 2>&1 || { cat $(CHECKS_ECO_OUT)/frozen-macros-bad/case.log; exit 1; }
+	@EXPECT="1 macro faults: u_slot_ram_1.u_macro at" FROZEN_START=$(FROZEN_MACROS_START) \
+	  FROZEN_DB=$(CHECKS_ECO_OUT)/frozen-macros-bad/moved.odb \
+	  checks/expect_fail.sh frozen-macros $(CHECKS_ECO_OUT)/frozen-macros-bad/check.log $(frozen_macros_check)

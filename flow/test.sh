@@ -60,6 +60,10 @@ step early-partition signoff run signoff/swizzler_partition.toml --early $BUILD/
 placed=$BUILD/swizzler_partition/layout/detail_place.odb
 step scan-sim-partition make scan-sim-partition SCAN_PARTITION_DB=$placed
 step scan-sim-bad make scan-sim-bad SCAN_PARTITION_DB=$placed
+# the ECO's macro check, here on the placed partition against its floorplan, and on a copy
+# with one slot SRAM moved, which must fail
+step frozen-macros make -s frozen-macros-eco frozen-macros-eco-bad \
+  FROZEN_MACROS_START=$BUILD/swizzler_partition/layout/floorplan.odb FROZEN_MACROS_DB=$placed
 
 echo
 for name in "${failures[@]}"; do
