@@ -108,3 +108,10 @@ handoff_7,both,make -j3 handoff on clean_build_3 (538 s; every timing row passes
 eco_marker_trace_1,swizzler_partition_eco,flow/eco/trace_markers.tcl on clean_build_3's late change: both M2 corner markers stand against RECT patches of held nets that the obstruction step does not read,not read,not read,not read,not read,not run,not read,clean_build_3.rst
 release_3,both,signoff run --release on the four configurations of clean_build_3 (partitions PASS; tops FAIL on the port_buffers tool item alone),10.2,0.0,4.1,0,pass,2915,clean_build_3.rst
 ci_a125063,both,.ci/run on a clean clone of a125063 (11 passed; 801 s),not read,not read,not read,not read,not run,not read,clean_build_3.rst
+clean_build_4,both,make -j4 signoff from an empty folder at bde884f (new lock goals for the late change's budget; partitions PASS with goals cells_added 13 <= 150 and cells_moved 0 <= 300; tops OPEN on the tool row alone; every own check passes); exit 0 after 10800 s,10.2,0.0,4.1,0,pass,2915,clean_build_4.rst
+top_signoff_14,swizzler,whole sign-off of the final of clean_build_4 (OPEN: port_buffers tool row only in signoff 1.6d),10.2,0.0,4.1,0,pass,2915,clean_build_4.rst
+top_eco_signoff_7,swizzler_eco,whole sign-off of the final of clean_build_4 revision B (no top ECO needed; OPEN: port_buffers tool row only),10.2,0.0,4.1,0,pass,2915,clean_build_4.rst
+checks_14,both,make checks checks-eco run by make signoff on clean_build_4 and make frozen-macros-eco frozen-macros-eco-bad at 24f647e (all pass; 4 slot SRAMs in the base's places; the moved copy fails; flat base setup +1.6 ps at SS and hold +0.6 ps at FF),1.6,not read,0.6,0,not run,not read,clean_build_4.rst
+handoff_8,both,make -j3 handoff on clean_build_4 (671 s; every figure of handoff_7),10.3,0.0,1.0,0,not run,not read,clean_build_4.rst
+release_4,swizzler_partition_eco,signoff run --release on the late change's partition of clean_build_4 under the new lock (PASS; 30 passed; 3170 s),14.6,0.0,0.8,0,pass,5151,clean_build_4.rst
+ci_24f647e,both,.ci/run on a clean clone of 24f647e (12 passed; 678 s),not read,not read,not read,not read,not run,not read,clean_build_4.rst
