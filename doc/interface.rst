@@ -270,7 +270,8 @@ STATUS bits, CONTROL's effect and the error event cross between the clocks
 through synchronizers, so each takes effect two to four cycles of the
 receiving clock after it changes. An error event that comes while the one
 before it is still crossing waits for its handshake, and takes effect up to
-nine ``pclk`` and eight ``clk`` cycles after its beat.
+nine ``pclk`` and eight ``clk`` cycles after its beat leaves the return
+FIFO.
 
 Partition ports
 ---------------
@@ -381,6 +382,6 @@ slot before.
 
 A slot-free pulse, a slot that is allocated again and STATUS.IDLE no
 longer show that a gather's registers have been written. An instruction
-that waits for a slot in its partition is taken earlier than in this
-revision, by as long as the slot's drain takes, and the issue stage must judge whether a gather is
+that waits in the intake for a slot in its partition leaves it earlier
+than in this revision, by as long as the slot's drain takes, and the issue stage must judge whether a gather is
 unfinished by the register file's writes.
