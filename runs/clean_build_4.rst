@@ -133,3 +133,19 @@ CI
 24f647e passed all 12 steps in 678 s, the new macro step among them (the
 check passes on the placed partition against its floorplan, 4 macros, and
 fails on the moved copy as above).
+
+Tool row tried again
+--------------------
+
+``top_checks_2`` and ``top_eco_checks_1`` ran sign-off's electrical group
+alone (``signoff run ... --only electrical -j 4``, each with its own
+``--out``) on this build's final tops, in signoff 1.6d, at 3183bd7, whose
+design and flow files are those of the build. Each passed 12 of 13 items,
+in 70 s and 73 s; port_buffers failed as before:
+
+.. code-block:: none
+
+   OPEN  electrical   12 of 13 items passed, 70 s
+           fail port_buffers: 4384 ports meet logic with no buffer or pad
+           between: rf_grant_bank[0], rf_grant_bank[10], rf_grant_bank[11],
+           rf_grant_bank[12], rf_grant_bank[13] and 4379 more [open: tool: ...]
