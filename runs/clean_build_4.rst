@@ -149,3 +149,6 @@ in 70 s and 73 s; port_buffers failed as before:
            fail port_buffers: 4384 ports meet logic with no buffer or pad
            between: rf_grant_bank[0], rf_grant_bank[10], rf_grant_bank[11],
            rf_grant_bank[12], rf_grant_bank[13] and 4379 more [open: tool: ...]
+
+``ci_a72c4f3``: ``.ci/run`` with an empty ``HOME`` on a fresh clone of
+a72c4f3 passed all 12 steps in 644 s.
