@@ -453,13 +453,12 @@ outline and the clock trees are those of the base revision.
 
 ``slot_free_valid`` and ``slot_free_id`` are partition ports toward the
 spine, inside the block, so the chip sees the change only through timing.
-An instruction that waits for a slot is taken earlier, by as long as the
-slot's drain takes. A slot-free pulse, a reallocated slot and STATUS.IDLE
-no longer show that a gather's registers have been written, so the issue
-stage must judge whether a gather is unfinished by the register file's
-writes (*Interface*, section Next stepping). A beat of the next gather
-waits in the partition until the old slot's rows have all been taken,
-and the write ports still write whole slots in slot order.
+A slot-free pulse, a reallocated slot and STATUS.IDLE no longer show that
+a gather's registers have been written, so the issue stage must judge
+whether a gather is unfinished by the register file's writes
+(*Interface*, section Next stepping). A beat of the next gather waits in
+the partition until the old slot's rows have all been taken, and the
+write ports still write whole slots in slot order.
 
 The partition's layout gains 13 cells and loses 12 registers and 59 dead
 gates, and no cell moves (run ``partition_late_eco_3``). The top's layout
