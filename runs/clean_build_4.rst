@@ -152,3 +152,8 @@ in 70 s and 73 s; port_buffers failed as before:
 
 ``ci_a72c4f3``: ``.ci/run`` with an empty ``HOME`` on a fresh clone of
 a72c4f3 passed all 12 steps in 644 s.
+
+``top_checks_3`` and ``top_eco_checks_2`` ran the same group the same
+way at 2467d13, whose design and flow files are still those of the build,
+in signoff 1.6d again. Each passed 12 of 13 items, in 85 s and 86 s, and
+port_buffers failed with the same message and the same 4,384 ports.
