@@ -157,3 +157,6 @@ a72c4f3 passed all 12 steps in 644 s.
 way at 2467d13, whose design and flow files are still those of the build,
 in signoff 1.6d again. Each passed 12 of 13 items, in 85 s and 86 s, and
 port_buffers failed with the same message and the same 4,384 ports.
+
+``ci_8c85752``: ``.ci/run`` with an empty ``HOME`` on a fresh clone of
+8c85752 passed all 12 steps in 745 s.

@@ -121,3 +121,4 @@ top_eco_checks_1,swizzler_eco,sign-off's electrical items only on clean_build_4'
 ci_a72c4f3,both,.ci/run on a clean clone of a72c4f3 (12 passed; 644 s),not read,not read,not read,not read,not run,not read,clean_build_4.rst
 top_checks_3,swizzler,sign-off's electrical items only on clean_build_4's top at 2467d13 (12 of 13; port_buffers open as the tool row),not read,not read,not read,not read,not run,not read,clean_build_4.rst
 top_eco_checks_2,swizzler_eco,sign-off's electrical items only on clean_build_4's revision B top at 2467d13 (12 of 13; port_buffers open as the tool row),not read,not read,not read,not read,not run,not read,clean_build_4.rst
+ci_8c85752,both,.ci/run on a clean clone of 8c85752 (12 passed; 745 s),not read,not read,not read,not read,not run,not read,clean_build_4.rst
